@@ -1,0 +1,109 @@
+# core and host clocks
+create_clock -name clk -period 909 [get_ports clk]
+set_clock_uncertainty -setup 27.3 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+create_clock -name host_clk -period 2500 [get_ports host_clk]
+set_clock_uncertainty -setup 75 [get_clocks host_clk]
+set_clock_uncertainty -hold 8 [get_clocks host_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# port drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4.0 [get_ports {desc_ready scan_out[*]}]
+set_load 8.0 [get_ports {export_valid export_data[*]}]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM views are characterized at the typical corner only, so their delays get the wider derate.
+set memory_cells [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
+set_timing_derate -early 0.90 -cell_delay $memory_cells
+set_timing_derate -late 1.10 -cell_delay $memory_cells
+
+# port budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core_reference [at_mean_arrival clk]
+set host_reference [at_mean_arrival host_clk]
+
+# descriptor interface on clk
+set descriptor_inputs [get_ports {desc_valid desc_data[*]}]
+set_input_delay {*}$core_reference -max 360 $descriptor_inputs
+set_input_delay {*}$core_reference -min 0 $descriptor_inputs
+set_output_delay {*}$core_reference -max 410 [get_ports desc_ready]
+set_output_delay {*}$core_reference -min 0 [get_ports desc_ready]
+
+# export interface on host_clk
+set export_outputs [get_ports {export_valid export_data[*]}]
+set_input_delay {*}$host_reference -max 1000 [get_ports export_ready]
+set_input_delay {*}$host_reference -min 0 [get_ports export_ready]
+set_output_delay {*}$host_reference -max 1250 $export_outputs
+set_output_delay {*}$host_reference -min 0 $export_outputs
+
+# scan chains 0 to 14 on clk, chain 15 on host_clk
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
+    lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
+}
+set host_scan_input [get_ports {scan_in[15]}]
+set host_scan_output [get_ports {scan_out[15]}]
+
+# Outside shift the chain ends keep the shift budget's share of the period (3 ns of 10 ns), so they stay timed without an exception.
+set_input_delay {*}$core_reference -max 273 $core_scan_inputs
+set_input_delay {*}$core_reference -min 0 $core_scan_inputs
+set_output_delay {*}$core_reference -max 273 $core_scan_outputs
+set_output_delay {*}$core_reference -min 0 $core_scan_outputs
+set_input_delay {*}$host_reference -max 750 $host_scan_input
+set_input_delay {*}$host_reference -min 0 $host_scan_input
+set_output_delay {*}$host_reference -max 750 $host_scan_output
+set_output_delay {*}$host_reference -min 0 $host_scan_output
+
+# The sign-off modes hold scan_en by case analysis. The flow leaves it free so that placement and repair also see its paths to the scan flops, the clock gate test enables and the reset synchronizer outputs. It takes the same share of each period as the chain ends.
+set scan_enable [get_ports scan_en]
+set_input_delay {*}$core_reference -max 273 $scan_enable
+set_input_delay {*}$core_reference -min 0 $scan_enable
+set_input_delay {*}$host_reference -max 750 $scan_enable -add_delay
+set_input_delay {*}$host_reference -min 0 $scan_enable -add_delay
+
+# scan_en changes only at the shift rate, where both clocks share one edge, so its clk arrival is timed into core registers alone.
+set_false_path -from [get_clocks clk] -through $scan_enable -to [get_clocks host_clk]
+# Likewise its host_clk arrival is timed into host registers alone.
+set_false_path -from [get_clocks host_clk] -through $scan_enable -to [get_clocks clk]
+
+# asynchronous resets
+set reset_inputs [get_ports {rst_n host_rst_n}]
+
+# The resets are asynchronous at the pins and are released through u_core_reset_sync and u_host_reset_sync. Assertion is bounded instead of being timed against either clock.
+set_max_delay 900 -ignore_clock_latency -from $reset_inputs
+# Removal at the synchronizer clears is not checked because the second flop retimes the release.
+set_false_path -hold -from $reset_inputs
+
+# clock domain crossings
+set core_to_host [get_pins {
+    u_export_queue.u_write_pointer_sync.first_q*/D
+    u_export_queue.u_core_reset_to_host.first_q*/D
+    u_export_queue.u_core_stop_to_host.first_q*/D
+}]
+set host_to_core [get_pins {
+    u_export_queue.u_read_pointer_sync.first_q*/D
+    u_export_queue.u_host_reset_to_core.first_q*/D
+    u_export_queue.u_host_stop_to_core.first_q*/D
+}]
+
+# The Gray write pointer, the core reset and the core stop flag enter host_clk through two-flop synchronizers. The bound keeps the pointer bits within one clk period of each other.
+set_max_delay 900 -ignore_clock_latency -from [get_clocks clk] -to $core_to_host
+# A first synchronizer stage samples asynchronously, so a hold check against host_clk has no meaning there.
+set_false_path -hold -from [get_clocks clk] -to $core_to_host
+
+# The Gray read pointer, the host reset and the host stop flag enter clk through two-flop synchronizers. The bound keeps the pointer bits well within one host_clk period of each other.
+set_max_delay 900 -ignore_clock_latency -from [get_clocks host_clk] -to $host_to_core
+# A first synchronizer stage samples asynchronously, so a hold check against clk has no meaning there.
+set_false_path -hold -from [get_clocks host_clk] -to $host_to_core

@@ -1,0 +1,160 @@
+Design review
+=============
+
+The architecture plan was reviewed against the requirements before design work,
+in three independent readings: ordinary operation, limits and mode changes, and
+budgets. A second reading of the plan added cases 18 to 20. Each row gives the
+failing case, its severity, the fix now in the specification, and the bench run
+or flow run that covers it. Bench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - One key hits the same set and way in every slot during a drain. That way
+       is written in every phase B, so the walker never reads it and no marker
+       is sent.
+     - serious
+     - Back-to-back writes of one key are skipped but the last, and new keys
+       take the free way that a rotating pointer picks.
+     - ``test=hot_key``
+   * - 2
+     - A drain starts on a full table. Counting old entries as occupied makes
+       nearly every descriptor spill at 0.5 records a cycle against the host's
+       0.36, and packets are lost.
+     - serious
+     - Old entries above the walker still hit and count. Only the walker's set
+       is frozen.
+     - ``test=full_table``
+   * - 3
+     - Back-to-back configuration reads make two export words a slot, 2.75
+       times the host rate, and a response overruns the queue.
+     - serious
+     - One return point after the table. A read is accepted only with two
+       words reserved, which spills and drain records never use.
+     - ``test=reads``
+   * - 4
+     - The kit's model of ``fakeram_256x128`` ORs each write into the word, so
+       a count rewritten with fewer ones reads wrong and clears do nothing.
+     - serious
+     - The project's own models of both macros, used in every simulation.
+     - ``test=memories``
+   * - 5
+     - One key at full rate wraps its packet count in 0.49 s and its byte count
+       in 0.22 s at 9000-byte packets, with no sign in the record.
+     - serious
+     - An update that would overflow exports the entry and restarts it, or
+       saturates with a flag when the queue is full. The interface document
+       gives 0.2 s as the longest safe drain interval.
+     - ``test=overflow``
+   * - 6
+     - The interval timer starts a drain during a drain. The epoch flips back
+       and entries are counted twice or lost.
+     - serious
+     - A start during a drain is held until the marker and counted as an
+       overrun. The interval counts from the marker.
+     - ``test=overrun``
+   * - 7
+     - ``rst_n`` falls just after an edge and ``desc_ready`` stays high for two
+       more edges, so logic in reset accepts a descriptor. A forwarded reset
+       jumps a Gray pointer that the far side still samples.
+     - serious
+     - Resets assert asynchronously and clear ``desc_ready`` and
+       ``export_valid`` at once. The queue's reset handshake clears a pointer
+       only after the far side has stopped.
+     - ``test=reset_core``, ``test=reset_host``, ``test=reset_both``
+   * - 8
+     - A gated register's enable is low in reset, so it never sees its
+       synchronous reset.
+     - minor
+     - The synchronized reset is ORed into every gate enable.
+     - Four-state reset simulation
+   * - 9
+     - Base 250 plus a count of 10 wraps to address 3 at the next level and
+       gives a wrong ID without error.
+     - minor
+     - A sum above 255 resolves to the unresolved ID and is counted.
+     - ``test=trie``
+   * - 10
+     - The walker's set moves on before its clears are written, a descriptor
+       takes an old way as free, and the late clear erases the new entry.
+     - minor
+     - The set moves on only after its last clear, and the walker waits two
+       slots before reading the next set.
+     - Assertion in ``agg_table``, and ``test=hot_key``
+   * - 11
+     - A full masked 64-bit count after the SRAM's 240 ps takes about 900 ps
+       in RVT against about 600 ps left.
+     - serious
+     - The count cycle registers four 16-bit partial counts, and the read
+       cycle adds them to the base.
+     - Placed timing at SS
+   * - 12
+     - The outline sized from synthesized area misses 54% at sign-off, since
+       cells grow 8 to 24% to routing and macro hold needs buffers.
+     - serious
+     - The outline is fixed from the first full pass's routed area. Macro
+       clocks arrive early to meet their hold without buffers.
+     - First full pass
+   * - 13
+     - With leaf gates only, the idle clock and SS leakage give 17 to 25% of
+       full-load power against 15%.
+     - serious
+     - A cluster gate below the trunk for each cluster, enabled one cycle
+       ahead. SLVT is kept near 10%.
+     - Power of the three workloads
+   * - 14
+     - The kit's macro Liberty charges about 3 mW a macro to the clock pin, so
+       IR analysis saw 71 mW of macros against the specified 25.6 mW.
+     - serious
+     - Power and IR use run-time macro views without power groups, with the
+       specified 2.0 and 0.8 mW added.
+     - ``signoff run`` power and ir
+   * - 15
+     - East of the keep-out, two clusters and the queue left about 9 um.
+     - minor
+     - The larger outline of case 12 and the queue macros stacked at the east
+       edge.
+     - Floorplan check in CI
+   * - 16
+     - Spills above 73% of descriptors exceed the export's 400 M words/s.
+     - minor
+     - Spill records of 64 bits, two to a word.
+     - ``test=all_miss``
+   * - 17
+     - Skipping a write for a same-key successor is wrong when the walker
+       reaches the set, or the epoch flips, between the two. The later one
+       misses and the earlier update is lost.
+     - serious
+     - The skip also needs the epoch and the walker's set unchanged between
+       the two.
+     - ``test=hot_key``
+   * - 18
+     - During a drain on a full table with the host ready three cycles in
+       four, waiting drain records take every freed queue word, so spills are
+       dropped although the host could carry them all.
+     - serious
+     - Drain records and markers enter the queue only while 16 unreserved
+       words stay free.
+     - ``test=full_table``
+   * - 19
+     - Two flows on way 0 of two different sets, back to back, write way 0 in
+       every phase B. The walker never reads it and the drain never ends.
+     - serious
+     - After eight blocked slots, the next eligible write to that way becomes a
+       spill of its own packet, and the walker takes the cycle.
+     - ``test=hot_key``
+   * - 20
+     - A forwarded reset asserted asynchronously into running logic of the
+       other clock leaves some flops updated and others not, and corrupts read
+       credits and counters.
+     - serious
+     - Each forwarded reset passes two plain flops on the receiving clock, and
+       a side clears its pointer only after the far side has stopped.
+     - ``test=reset_host``, ``test=reset_core``
