@@ -69,7 +69,9 @@ module reedling_tma
   logic         descriptor_event;
   logic         bad_packet_event;
 
-  desc_ingress u_desc_ingress (
+  desc_ingress #(
+    .WAYS(WAYS)
+  ) u_desc_ingress (
     .clk                (clk),
     .reset              (core_reset),
     .reset_n_async      (core_reset_n),
@@ -237,6 +239,7 @@ module reedling_tma
   logic         egress_valid;
   logic         egress_ready;
   logic [127:0] egress_data;
+  logic         egress_stop;
 
   export_queue u_export_queue (
     .clk             (clk),
@@ -250,7 +253,8 @@ module reedling_tma
     .host_down       (host_down),
     .read_valid      (egress_valid),
     .read_ready      (egress_ready),
-    .read_data       (egress_data)
+    .read_data       (egress_data),
+    .read_stop       (egress_stop)
   );
 
   export_egress u_export_egress (
@@ -258,6 +262,7 @@ module reedling_tma
     .host_reset   (host_reset),
     .reset_n_async(host_reset_n),
     .scan_en      (scan_en),
+    .queue_stop   (egress_stop),
     .queue_valid  (egress_valid),
     .queue_ready  (egress_ready),
     .queue_data   (egress_data),

@@ -1,0 +1,292 @@
+module agg_walker
+  import tma_pkg::*;
+#(
+  parameter int unsigned WAYS = 4
+) (
+  input  logic            clk,
+  input  logic            cluster_clk,
+  input  logic            reset,
+  input  logic            scan_en,
+  input  logic            phase_b,
+  input  logic            drain_start,
+  input  logic [WAYS-1:0] table_write,
+  input  logic            table_config_write,
+  input  logic [7:0]      table_write_set,
+  input  logic [127:0]    way_data [WAYS],
+  input  logic [23:0]     timestamp,
+  output logic            drain_valid,
+  input  logic            drain_ready,
+  output logic [127:0]    drain_word,
+  output logic [WAYS-1:0] way_read,
+  output logic [WAYS-1:0] way_clear,
+  output logic [WAYS-1:0] starved_way,
+  output logic            walking,
+  output logic            moved,
+  output logic            epoch,
+  output logic [7:0]      walker_set,
+  output logic            clear_busy,
+  output logic            drain_busy,
+  output logic            overrun_event,
+  output logic            marker_event
+);
+
+  localparam int unsigned WAY_BITS = (WAYS > 2) ? 2 : 1;
+  localparam logic [WAY_BITS-1:0] LAST_WAY = WAY_BITS'(WAYS - 1);
+
+  // prefix AND for the carries, so the 24-bit record count settles early
+  function automatic logic [23:0] increment(input logic [23:0] value);
+    logic [23:0] ones;
+    ones = value;
+    for (int span = 1; span < 24; span = span * 2) begin
+      for (int i = 23; i >= span; i--) begin
+        ones[i] = ones[i] & ones[i - span];
+      end
+    end
+    return value ^ {ones[22:0], 1'b1};
+  endfunction
+
+  typedef enum logic [2:0] {
+    WALK_IDLE,
+    WALK_READ,
+    WALK_CHECK,
+    WALK_OFFER,
+    WALK_CLEAR,
+    WALK_NEXT,
+    WALK_MARKER
+  } walk_state_e;
+
+  walk_state_e         state;
+  logic [WAY_BITS-1:0] way;
+  logic                settling;
+  logic                keep_entry;
+  logic                start_seen;
+  logic                start_pending;
+  logic                start_held;
+  logic [3:0]          starve_count;
+  logic [15:0]         drain_number;
+  logic [23:0]         record_count;
+
+  // drain_start is a single-cycle pulse that may come while the table's
+  // cluster clock is stopped, so it is caught on the free-running clock
+  always_ff @(posedge clk) begin
+    start_seen <= ~reset & drain_start;
+  end
+
+  // way access in phase B
+  logic [WAYS-1:0] way_select;
+  logic            way_wanted;
+  logic            way_blocked;
+  logic            way_granted;
+  logic            last_way;
+
+  for (genvar w = 0; w < WAYS; w++) begin : select
+    assign way_select[w] = way == WAY_BITS'(w);
+  end
+
+  assign last_way = way == LAST_WAY;
+  assign way_wanted = phase_b & ((state == WALK_READ & ~settling) | (state == WALK_CLEAR & ~keep_entry));
+  assign way_blocked = way_wanted & |(table_write & way_select);
+  assign way_granted = way_wanted & ~way_blocked;
+
+  assign way_read = {WAYS{way_granted & (state == WALK_READ)}} & way_select;
+  assign way_clear = {WAYS{clear_busy}} | ({WAYS{way_granted & (state == WALK_CLEAR)}} & way_select);
+  assign starved_way = {WAYS{starve_count[3]}} & way_select;
+
+  // entry read in the previous cycle
+  logic [127:0] entry;
+  logic         entry_old;
+  logic         config_overwrite;
+
+  always_comb begin
+    entry = '0;
+    for (int w = 0; w < WAYS; w++) begin
+      entry = entry | ({128{way_select[w]}} & way_data[w]);
+    end
+  end
+
+  assign entry_old = entry[127] & (entry[126] ^ epoch);
+  assign config_overwrite = table_config_write & |(table_write & way_select) & (table_write_set == walker_set);
+
+  // drain channel
+  logic drain_take;
+  logic set_move;
+  logic marker_make;
+  logic start_apply;
+  logic running;
+
+  assign drain_valid = (state == WALK_OFFER) | (state == WALK_MARKER);
+  assign drain_take = drain_valid & drain_ready;
+  assign marker_event = drain_take & (state == WALK_MARKER);
+  assign set_move = phase_b & (state == WALK_NEXT);
+  assign marker_make = set_move & (walker_set == 8'd255);
+  assign start_apply = phase_b & (state == WALK_IDLE) & start_pending;
+  assign walking = (state != WALK_IDLE) & (state != WALK_MARKER);
+  assign running = start_pending | (state != WALK_IDLE);
+  assign drain_busy = start_seen | running;
+  assign overrun_event = start_seen & running;
+
+  // walker sequence
+  always_ff @(posedge cluster_clk) begin
+    if (reset) begin
+      state <= WALK_IDLE;
+      way <= '0;
+      settling <= 1'b0;
+      keep_entry <= 1'b0;
+      epoch <= 1'b0;
+      moved <= 1'b0;
+      record_count <= '0;
+    end else begin
+      moved <= start_apply | set_move;
+      if (config_overwrite && (state == WALK_OFFER || state == WALK_CLEAR)) begin
+        keep_entry <= 1'b1;
+      end
+      case (state)
+        WALK_IDLE: begin
+          if (start_apply) begin
+            state <= WALK_READ;
+            epoch <= ~epoch;
+            settling <= 1'b1;
+            record_count <= '0;
+          end
+        end
+        WALK_READ: begin
+          if (phase_b && settling) begin
+            settling <= 1'b0;
+          end
+          if (way_granted) begin
+            state <= WALK_CHECK;
+          end
+        end
+        WALK_CHECK: begin
+          if (entry_old) begin
+            state <= WALK_OFFER;
+          end else if (last_way) begin
+            state <= WALK_NEXT;
+            way <= '0;
+          end else begin
+            state <= WALK_READ;
+            way <= way + 1'b1;
+          end
+        end
+        WALK_OFFER: begin
+          if (drain_ready) begin
+            state <= WALK_CLEAR;
+            record_count <= increment(record_count);
+          end
+        end
+        WALK_CLEAR: begin
+          if (way_granted || keep_entry) begin
+            keep_entry <= 1'b0;
+            if (last_way) begin
+              state <= WALK_NEXT;
+              way <= '0;
+            end else begin
+              state <= WALK_READ;
+              way <= way + 1'b1;
+            end
+          end
+        end
+        WALK_NEXT: begin
+          if (marker_make) begin
+            state <= WALK_MARKER;
+          end else if (set_move) begin
+            state <= WALK_READ;
+            settling <= 1'b1;
+          end
+        end
+        default: begin
+          if (drain_ready) begin
+            state <= WALK_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // set pointer, shared with the clear walk after reset
+  logic [7:0] walker_set_next;
+
+  assign walker_set_next = walker_set + {7'd0, clear_busy | set_move};
+
+  always_ff @(posedge cluster_clk) begin
+    if (reset) begin
+      walker_set <= 8'd0;
+      clear_busy <= 1'b1;
+    end else begin
+      walker_set <= walker_set_next;
+      if (walker_set == 8'd255) begin
+        clear_busy <= 1'b0;
+      end
+    end
+  end
+
+  // A start that arrives while a drain is busy is held and made into one
+  // more drain when the marker is taken. Starts held together merge.
+  always_ff @(posedge cluster_clk) begin
+    if (reset) begin
+      start_pending <= 1'b0;
+      start_held <= 1'b0;
+    end else begin
+      if (start_seen && !running) begin
+        start_pending <= 1'b1;
+      end else if (start_apply) begin
+        start_pending <= 1'b0;
+      end else if (marker_event) begin
+        start_pending <= start_held | start_seen;
+      end
+      if (marker_event) begin
+        start_held <= 1'b0;
+      end else if (overrun_event) begin
+        start_held <= 1'b1;
+      end
+    end
+  end
+
+  // starvation count in phase B
+  always_ff @(posedge cluster_clk) begin
+    if (reset) begin
+      starve_count <= '0;
+    end else if (phase_b) begin
+      if (!way_blocked) begin
+        starve_count <= '0;
+      end else if (!starve_count[3]) begin
+        starve_count <= starve_count + 1'b1;
+      end
+    end
+  end
+
+  // drain number of the marker
+  always_ff @(posedge cluster_clk) begin
+    if (reset) begin
+      drain_number <= '0;
+    end else if (marker_make) begin
+      drain_number <= drain_number + 1'b1;
+    end
+  end
+
+  // drain record or marker word
+  logic word_clk;
+
+  clock_gate u_word_gate (
+    .clk        (cluster_clk),
+    .enable     ((state == WALK_CHECK) | marker_make | reset),
+    .test_enable(scan_en),
+    .gated_clk  (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    if (marker_make) begin
+      drain_word <= {RECORD_MARKER, 44'd0, ~epoch, drain_number + 1'b1, 16'd0, record_count, timestamp};
+    end else begin
+      drain_word <= {RECORD_DRAIN, entry[125], entry[123:0]};
+    end
+  end
+
+  // the set moves on only after its last clear has been written
+  always_ff @(posedge cluster_clk) begin
+    if (!reset && !clear_busy && walker_set_next != walker_set) begin
+      assert (state == WALK_NEXT && !keep_entry);
+    end
+  end
+
+endmodule
