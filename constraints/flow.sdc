@@ -107,3 +107,6 @@ set_false_path -hold -from [get_clocks clk] -to $core_to_host
 set_max_delay 900 -ignore_clock_latency -from [get_clocks host_clk] -to $host_to_core
 # A first synchronizer stage samples asynchronously, so a hold check against clk has no meaning there.
 set_false_path -hold -from [get_clocks host_clk] -to $host_to_core
+
+# scan_en reaches desc_ready only through the reset gating. Sign-off holds scan_en at 0 in func and times this path in shift at 10 ns, so the flow keeps it out of the 410 ps output budget.
+set_false_path -from $scan_enable -to [get_ports desc_ready]

@@ -1,0 +1,144 @@
+SHELL := /bin/bash
+PYTHON ?= python3
+YOSYS ?= yosys
+OPENROAD ?= openroad
+KLAYOUT ?= klayout
+
+.DELETE_ON_ERROR:
+
+# physical design flow, synthesis through placement
+
+DESIGN_JSON ?= design.json
+include flow/config.mk
+
+design_info = $(shell $(PYTHON) flow/design_info.py $(DESIGN_JSON) $(1) 2>/dev/null)
+export DESIGN_TOP := $(call design_info,top)
+export RTL_FILES := $(call design_info,files)
+export RTL_INCLUDES := $(call design_info,inc)
+export CLOCK_PERIOD_PS := $(call design_info,period_ps)
+SDC_FILE ?= $(call design_info,flow_sdc)
+export SDC_FILE := $(SDC_FILE)
+
+export FLOW_DIR := build/flow
+export FLOW_SCRIPTS := flow
+LOG_DIR := $(FLOW_DIR)/logs
+
+export SYNTH_NETLIST := $(FLOW_DIR)/1_synth.v
+export SYNTH_REPORT := $(FLOW_DIR)/1_synth.cells.txt
+export FLOOR_INIT_DB := $(FLOW_DIR)/2_1_init.odb
+export FLOOR_MACRO_DB := $(FLOW_DIR)/2_2_macros.odb
+export FLOOR_DB := $(FLOW_DIR)/2_floorplan.odb
+export FLOOR_REPORT := $(FLOW_DIR)/2_floorplan.size.txt
+export FLOOR_MACRO_REPORT := $(FLOW_DIR)/2_floorplan.macros.txt
+export PDN_DB := $(FLOW_DIR)/3_pdn.odb
+export SCAN_DB := $(FLOW_DIR)/4_scan.odb
+export SCAN_REPORT := $(FLOW_DIR)/4_scan.txt
+export PLACE_GLOBAL_DB := $(FLOW_DIR)/5_1_global.odb
+export PLACE_STITCH_DB := $(FLOW_DIR)/5_2_stitch.odb
+export PLACE_DB := $(FLOW_DIR)/5_place.odb
+export PLACE_DEF := $(FLOW_DIR)/5_place.def
+export PLACE_REPORT := $(FLOW_DIR)/5_place.txt
+export PLACE_TIMING := $(FLOW_DIR)/5_place.timing.rpt
+export PLACE_PICTURE := $(FLOW_DIR)/5_place.png
+export SCAN_CHAINS_JSON := $(FLOW_DIR)/5_place.chains.json
+export SCAN_STITCH_REPORT := $(FLOW_DIR)/5_place.chains.txt
+
+# abc wants a scratch folder and a terminal
+export TMPDIR := /tmp
+export TERM ?= dumb
+
+.PHONY: flow synth floorplan pdn scan place views clean_flow
+flow: place
+synth: $(SYNTH_NETLIST)
+floorplan: $(FLOOR_DB)
+pdn: $(PDN_DB)
+scan: $(SCAN_DB)
+place: $(PLACE_DB)
+
+# A stage reruns when the content of its inputs or settings changes. Its stamp file is
+# rewritten only then, so make compares against the last change and not the last save.
+define content_stamp
+	@mkdir -p $(@D) $(LOG_DIR)
+	@md5sum $(1) > $@.new && echo '$(2)' >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define run
+	@echo "$(1): $(LOG_DIR)/$(1).log"
+	@/usr/bin/time -f "$(1) %e s" -o $(LOG_DIR)/$(1).time $(2) > $(LOG_DIR)/$(1).log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/$(1).log; exit 1; }
+endef
+
+OPENROAD_RUN := $(OPENROAD) -threads $(THREADS) -no_init -exit
+OPENROAD_PYTHON := $(OPENROAD) -python -threads $(THREADS) -no_init -exit
+
+SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl
+SYNTH_SETTINGS = $(DESIGN_TOP) $(SYNTH_VT) $(DONT_USE_CELLS) $(CLOCK_PERIOD_PS)
+
+$(SYNTH_NETLIST).md5: FORCE
+	$(call content_stamp,$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
+
+$(SYNTH_NETLIST): $(SYNTH_NETLIST).md5
+	@test -n "$(RTL_FILES)" || { echo "no RTL files in $(DESIGN_JSON)"; exit 1; }
+	$(call run,1_synth,$(YOSYS) -c flow/synth.tcl)
+	@cat $(SYNTH_REPORT)
+
+FLOOR_INPUTS = $(SYNTH_NETLIST) $(SDC_FILE) flow/libraries.tcl flow/floorplan.tcl flow/floorplan.py flow/taps.tcl
+FLOOR_SETTINGS = $(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_WIDTH) $(CORE_HEIGHT) $(MACRO_CHANNEL) $(MACRO_HALO) \
+  $(KEEPOUT) $(PIN_PITCH) $(TAP_DISTANCE)
+
+$(FLOOR_DB).md5: $(SYNTH_NETLIST) FORCE
+	$(call content_stamp,$(FLOOR_INPUTS),$(FLOOR_SETTINGS))
+
+$(FLOOR_DB): $(FLOOR_DB).md5
+	$(call run,2_1_floorplan,$(OPENROAD_RUN) flow/floorplan.tcl)
+	$(call run,2_2_macros,$(OPENROAD_PYTHON) flow/floorplan.py)
+	$(call run,2_3_taps,$(OPENROAD_RUN) flow/taps.tcl)
+	@cat $(FLOOR_REPORT)
+
+PDN_INPUTS = $(FLOOR_DB) flow/pdn.tcl
+PDN_SETTINGS = $(BUMP_PITCH) $(BUMP_OFFSET) $(BUMP_SIZE) $(MACRO_HALO)
+
+$(PDN_DB).md5: $(FLOOR_DB) FORCE
+	$(call content_stamp,$(PDN_INPUTS),$(PDN_SETTINGS))
+
+$(PDN_DB): $(PDN_DB).md5
+	$(call run,3_pdn,$(OPENROAD_RUN) flow/pdn.tcl)
+
+$(SCAN_DB).md5: $(PDN_DB) FORCE
+	$(call content_stamp,$(PDN_DB) flow/scan_swap.py,)
+
+$(SCAN_DB): $(SCAN_DB).md5
+	$(call run,4_scan,$(OPENROAD_PYTHON) flow/scan_swap.py)
+	@cat $(SCAN_REPORT)
+
+PLACE_INPUTS = $(SCAN_DB) $(SDC_FILE) flow/libraries.tcl flow/parasitics.tcl flow/place_global.tcl \
+  flow/scan_stitch.py flow/place_repair.tcl flow/layout_picture.py
+PLACE_SETTINGS = $(DONT_USE_CELLS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(PLACE_DENSITY) $(CELL_PAD) $(SETUP_MARGIN) \
+  $(SCAN_CHAINS) $(SCAN_STRIPE)
+
+$(PLACE_DB).md5: $(SCAN_DB) FORCE
+	$(call content_stamp,$(PLACE_INPUTS),$(PLACE_SETTINGS))
+
+$(PLACE_DB): $(PLACE_DB).md5
+	$(call run,5_1_global_place,$(OPENROAD_RUN) flow/place_global.tcl)
+	$(call run,5_2_scan_stitch,$(OPENROAD_PYTHON) flow/scan_stitch.py)
+	$(call run,5_3_repair,$(OPENROAD_RUN) flow/place_repair.tcl)
+	$(call run,5_4_picture,$(KLAYOUT) -zz -r flow/layout_picture.py)
+	@cat $(PLACE_REPORT)
+
+# macro Liberty without power groups, for power and drop analysis
+VIEWS_DIR := build/views
+VIEWS := $(foreach macro,$(MACRO_NAMES),$(VIEWS_DIR)/$(macro).lib)
+views: $(VIEWS)
+
+$(VIEWS_DIR)/views.md5: FORCE
+	$(call content_stamp,flow/macro_views.py $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib),)
+
+$(VIEWS) &: $(VIEWS_DIR)/views.md5
+	$(PYTHON) flow/macro_views.py --out $(VIEWS_DIR)
+
+FORCE:
+
+clean_flow:
+	rm -rf $(FLOW_DIR)
