@@ -142,3 +142,7 @@ FORCE:
 
 clean_flow:
 	rm -rf $(FLOW_DIR)
+
+# bench and model
+include tb/bench.mk
+include model/model.mk

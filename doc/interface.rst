@@ -174,9 +174,13 @@ address bit outside the fields above, or with a way of ``WAYS`` or more, is
 accepted, has no effect and is counted in ``bad_packet_count``. A read of such
 an address still returns a response, with status 1 and an all-zero data word.
 
-Register writes and reads take effect when the packet is accepted. Memory
-writes and reads take effect when the packet reaches the memory, in stream
-order with the descriptors around it (see `Ordering`_).
+Packets leave a two-entry input buffer in stream order, one every two core
+cycles. A configuration read leaves it only once two export queue words are
+reserved for its response, and until then the packets behind it wait, so the
+port takes at most one packet beyond a waiting read. Register writes and reads
+take effect when the packet leaves the buffer. Memory writes and reads take
+effect when the packet reaches the memory, in stream order with the descriptors
+around it (see `Ordering`_).
 
 Trie
 ----
@@ -264,7 +268,8 @@ current ``timestamp``. On a miss, the descriptor takes a free way of the set and
 starts a new entry with a packet count of 1 and the current epoch. When several
 ways are free, a rotating pointer picks the first free way at or after it, and
 then moves one past the way taken. On a miss to a set with no free way, the
-descriptor leaves as a one-packet spill record.
+descriptor leaves as a one-packet spill record. A key held in two ways of one
+set, which only configuration writes can make, hits in the lower way.
 
 An update that would carry a count past its largest value exports the entry as
 an overflow record and restarts it from this packet (packet count 1, byte count
@@ -275,8 +280,9 @@ grows by one. With no overflow at all, a drain interval of 0.2 s or less is safe
 at the full rate of 550 million descriptors a second: a single key wraps its
 byte count in 0.22 s at 9000-byte packets, and its packet count in 0.49 s.
 
-After ``rst_n`` ends, the block writes every entry invalid (the clear walk)
-before it raises ``desc_ready``. This takes 260 core cycles or less.
+After ``rst_n`` ends, the block writes every entry to zero (the clear walk)
+before it raises ``desc_ready``. This takes 260 core cycles or less. The walker
+also writes the entries it exports to zero.
 
 Drain
 ~~~~~
@@ -284,9 +290,10 @@ Drain
 A drain exports every entry that was in the table when it started and then
 sends a marker. Writing 1 to ``control`` bit 1 starts a drain, and so does the
 interval timer, ``drain_interval`` ticks of ``timestamp`` after the last
-marker, when ``drain_interval`` is not zero. A start during a drain is held
+marker (or after reset), when ``drain_interval`` is not zero. A start during a drain is held
 until that drain's marker, then starts the next drain, and adds one to
-``drain_overrun_count``. Several held starts make one drain.
+``drain_overrun_count``. Several held starts make one drain, and each adds one
+to the count.
 
 A start flips the table epoch. Entries of the other epoch are old. The walker
 then visits the sets from 0 to 255. It exports each old entry of the set as a
@@ -296,7 +303,10 @@ walker is at its set, an old entry neither hits nor is free, so a descriptor
 with that key starts a new entry in the set, or spills. Once the walker has
 passed, the set holds no old entries. The marker follows the drain record of
 the last old entry. A drain's length depends on the traffic, and every packet is
-counted once whatever the traffic.
+counted once whatever the traffic. When one way is written in every slot for
+eight slots while the walker waits for it, the next update of that way that it
+can safely give up leaves as a one-packet spill record instead, and the walker
+takes the cycle, so no traffic pattern can stop a drain.
 
 Export stream
 -------------
@@ -402,8 +412,9 @@ brings none is sent alone.
 Registers
 ---------
 
-Registers are 64 bits wide. Reads of reserved bits give zero. Counters are 32
-bits, count up from zero after ``rst_n``, and wrap.
+Registers are 64 bits wide. Reads of reserved bits give zero. After ``rst_n``
+every register reads zero except ``identity`` and ``time_prescale``. Counters
+are 32 bits, count up from zero, and wrap.
 
 .. list-table::
    :header-rows: 1
@@ -442,8 +453,9 @@ bits, count up from zero after ``rst_n``, and wrap.
    * - 0x06
      - ``status``
      - RO
-     - Bit 0 drain running, bit 1 table epoch, bits 15:8 walker's set, bit 16
-       host side in reset, bit 17 clear walk running.
+     - Bit 0 drain running, bit 1 table epoch, bits 15:8 walker's set (zero
+       with no drain running), bit 16 host side in reset, bit 17 clear walk
+       running.
    * - 0x08
      - ``descriptor_count``
      - RO

@@ -63,14 +63,21 @@ Ingress
 -------
 
 The skid buffer has two entries. ``desc_ready`` is a register, cleared at once
-by ``reset_n_async`` through an AND gate, and is set for the next cycle only
-when the buffer will hold at most one entry after this cycle. ``desc_ready`` is
-also low while ``clear_busy`` is high. A transfer on the port writes the buffer.
+by ``reset_n_async`` through an AND gate. It is set for the next cycle only when
+the buffer will hold at most one entry after this cycle and no transfer happens
+in this cycle, so two transfers never fall in consecutive cycles. ``desc_ready``
+is also low while ``clear_busy`` is high. A transfer on the port writes the
+buffer. The buffer's valid bits, its write pointer, ``desc_ready`` and the phase
+flop run on the ungated clock, because a transfer can come in any cycle.
 
-In each phase-A cycle the head of the buffer is issued as a slot, unless it is a
-configuration read and ``read_credit`` is low, in which case the buffer holds
-and so does the stream behind it. Issuing a read pulses ``read_reserve`` for
-one cycle.
+A slot starts in a phase-B cycle when the head of the buffer is valid, and is
+not a configuration read meeting a low ``read_credit``. Its first token is
+registered for the phase-A cycle that follows, and the head is popped at the end
+of that cycle. A read that meets a low ``read_credit`` holds the buffer, and the
+stream behind it waits. Issuing a read pulses ``read_reserve`` for one cycle, in
+its phase-A cycle. Register reads and writes use the ``csr`` port when the slot
+starts, and a register write lands one edge later, with ingress holding the
+index and data for that second cycle.
 
 A traffic slot issues a source lookup token in phase A and a destination lookup
 token in phase B. Each token's payload holds the address shifted left by six
@@ -134,7 +141,8 @@ Hash
 ----
 
 ``agg_hash`` stores the source token in phase A and pairs it with the
-destination token of phase B. The key is ``{source ID, destination ID}``. The
+destination token of phase B. It needs no phase input: a token that arrives
+while none is held is a slot's first token. The key is ``{source ID, destination ID}``. The
 set is the CRC-8 of the interface document. The request is registered so that
 it reaches the table in a phase-A cycle. ``OP_READ``, ``OP_WRITE`` and
 ``OP_RESPONSE`` tokens pass through as requests with their fields unchanged.
@@ -237,14 +245,18 @@ and the drain channel. A read response's two words go in consecutive cycles,
 header first. Priority is read response, spill or overflow record, drain record
 or marker.
 
-``free`` is ``queue_free`` less the words the arbiter holds in flight.
-``reserved`` counts words promised to read responses: ``read_reserve`` adds two
-and each response word written or discarded takes one off. ``read_credit`` is a
-register, high when ``free - reserved`` is at least four. ``record_room`` is a
-register, high when ``free - reserved`` is at least four, so that a spill or
-overflow record decided at T2 finds room two cycles later. A drain word is taken
-(``drain_ready``) only while ``free - reserved`` is at least 17, which leaves 16
-words for spills and responses.
+``available`` is ``queue_free`` less ``reserved`` and less the words that the
+arbiter holds or has written in the last two cycles, which ``queue_free`` does
+not show yet. ``reserved`` counts words promised to read responses:
+``read_reserve`` adds two and each response word written or discarded takes one
+off. The outlook is ``available`` less everything claimed in this cycle, and is
+the floor for the next cycle. ``read_credit`` and ``record_room`` are one
+register, high when the outlook is at least four. In the worst case a record in
+phase B, a two-word reservation and the record that ``record_room`` promised at
+T2 follow, which leaves no word short. ``drain_ready`` is a register, high when
+the outlook is at least 20 (or the host side is down) and no drain word is held,
+so that every drain word taken leaves at least 16 words for spills and
+responses after the other claims of its cycle.
 
 Spill pairing. A spill record is held for one slot. When the next slot brings a
 spill too, both go as one word, the first in bits 127:64. Otherwise the held one
@@ -303,6 +315,16 @@ clock, so assertion is synchronous there too. No reset of one side ever reaches
 the other side's flops without them. While ``host_down`` is high the write side
 writes nothing and reports the queue as empty of data with 64 free words.
 
+The stop flags are registers. ``core_stop`` is set by either reset and clears
+only once ``host_stop_seen`` is high and the write pointer already reads zero.
+The host side stays stopped while ``host_reset``, ``core_reset_seen``,
+``core_stop_seen`` or a pending flag is high, and ``host_stop`` is that state
+registered before it crosses. ``host_down`` also includes ``core_stop``. The
+queue gives ``read_stop`` to ``export_egress``, which drops ``export_valid``
+within four host cycles of a core reset. A ``sync_2ff`` has no reset, so a
+pointer synchronizer is cleared by clearing the far pointer and ignoring the
+synchronizer until the handshake ends.
+
 Host side
 ---------
 
@@ -355,8 +377,8 @@ Clock gating
 
 Each cluster has one gate below the trunk: ingress, each trie cluster (levels 0
 to 3 and 4 to 7), hash, table, export write side, csr, and the host side. Its
-enable is a flop, set when the cluster's registers may change in the next cycle,
-which is one cycle ahead of the work. The SRAM and register-file clock pins are
+enable is a flop set one cycle ahead of the work, or an OR of such flops where a
+unit has no look-ahead from the unit before it (the export write side). The SRAM and register-file clock pins are
 not gated. Register groups with an enable that a flop gives a cycle ahead, and
 the skid entries, have their own leaf gate. Every gate's test enable is
 ``scan_en``, and the synchronized reset is ORed into every gate enable so that a

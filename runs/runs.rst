@@ -1,0 +1,40 @@
+Runs
+====
+
+Each row is one flow run that decided something. Timing is at SS for setup and
+FF for hold, with ideal clocks before the tree. Area is the placed standard-cell
+area with taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Record
+   * - 1
+     - ca1616a
+     - placement
+     - -63.5
+     - -66.6
+     - -3.9
+     - not run
+     - not run
+     - 29,323
+     - First placement of the full design
+   * - 2
+     - 547f1a8
+     - placement
+     - -0.6
+     - -2.9
+     - -4.6
+     - not run
+     - not run
+     - 29,292
+     - First placement of the full design
