@@ -53,6 +53,7 @@ synth: $(SYNTH_NETLIST)
 floorplan: $(FLOOR_DB)
 pdn: $(PDN_DB)
 scan: $(SCAN_DB)
+place-global: $(PLACE_STITCH_DB)
 place: $(PLACE_DB)
 
 # A stage reruns when the content of its inputs or settings changes. Its stamp file is
@@ -112,17 +113,26 @@ $(SCAN_DB): $(SCAN_DB).md5
 	$(call run,4_scan,$(OPENROAD_PYTHON) flow/scan_swap.py)
 	@cat $(SCAN_REPORT)
 
-PLACE_INPUTS = $(SCAN_DB) $(SDC_FILE) flow/libraries.tcl flow/parasitics.tcl flow/place_global.tcl \
-  flow/scan_stitch.py flow/place_repair.tcl flow/layout_picture.py
-PLACE_SETTINGS = $(DONT_USE_CELLS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(PLACE_DENSITY) $(CELL_PAD) $(SETUP_MARGIN) \
+PLACE_GLOBAL_INPUTS = $(SCAN_DB) $(SDC_FILE) flow/libraries.tcl flow/parasitics.tcl flow/place_global.tcl \
+  flow/scan_stitch.py
+PLACE_GLOBAL_SETTINGS = $(DONT_USE_CELLS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(PLACE_DENSITY) $(CELL_PAD) \
   $(SCAN_CHAINS) $(SCAN_STRIPE)
 
-$(PLACE_DB).md5: $(SCAN_DB) FORCE
+$(PLACE_STITCH_DB).md5: $(SCAN_DB) FORCE
+	$(call content_stamp,$(PLACE_GLOBAL_INPUTS),$(PLACE_GLOBAL_SETTINGS))
+
+$(PLACE_STITCH_DB): $(PLACE_STITCH_DB).md5
+	$(call run,5_1_global_place,$(OPENROAD_RUN) flow/place_global.tcl)
+	$(call run,5_2_scan_stitch,$(OPENROAD_PYTHON) flow/scan_stitch.py)
+
+PLACE_INPUTS = $(PLACE_STITCH_DB) $(SDC_FILE) flow/libraries.tcl flow/parasitics.tcl flow/place_repair.tcl \
+  flow/layout_picture.py
+PLACE_SETTINGS = $(DONT_USE_CELLS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(SETUP_MARGIN)
+
+$(PLACE_DB).md5: $(PLACE_STITCH_DB) FORCE
 	$(call content_stamp,$(PLACE_INPUTS),$(PLACE_SETTINGS))
 
 $(PLACE_DB): $(PLACE_DB).md5
-	$(call run,5_1_global_place,$(OPENROAD_RUN) flow/place_global.tcl)
-	$(call run,5_2_scan_stitch,$(OPENROAD_PYTHON) flow/scan_stitch.py)
 	$(call run,5_3_repair,$(OPENROAD_RUN) flow/place_repair.tcl)
 	$(call run,5_4_picture,$(KLAYOUT) -zz -r flow/layout_picture.py)
 	@cat $(PLACE_REPORT)
@@ -146,3 +156,17 @@ clean_flow:
 # bench and model
 include tb/bench.mk
 include model/model.mk
+include checks/checks.mk
+
+# Continuous integration: the function checks with mutants, the flow through
+# placement, the floorplan and scan rules, and signoff's early run on the placed
+# database. Coverage joins at RTL freeze.
+CI_DIR := build/ci
+SIGNOFF_CONFIG := signoff/reedling_tma.toml
+
+.PHONY: ci
+ci: views
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_DIR)/function
+	$(MAKE) place
+	$(MAKE) check-floorplan
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DB) --out $(CI_DIR)/early

@@ -1,0 +1,38 @@
+# floorplan and scan rules
+CHECK_DIR := build/checks
+CHECK_DB ?= $(PLACE_DB)
+CHECK_CHAINS ?= $(SCAN_CHAINS_JSON)
+FLOORPLAN_RULES = $(OPENROAD_PYTHON) checks/floorplan_rules.py --
+
+.PHONY: check-floorplan check-floorplan-faults
+check-floorplan:
+	@mkdir -p $(CHECK_DIR)
+	@/usr/bin/time -f "floorplan rules %e s" $(FLOORPLAN_RULES) $(CHECK_DB) --chains $(CHECK_CHAINS) \
+	  2>&1 | tee $(CHECK_DIR)/floorplan_rules.log | grep -E "^(PASS|FAIL|floorplan rules)"; \
+	  exit $${PIPESTATUS[0]}
+
+# Each damaged copy must make the rules fail, on the rule named for it.
+FAULT_DIR := $(CHECK_DIR)/faults
+
+define expect_failure
+	@env $(4) $(FLOORPLAN_RULES) $(2) > $(FAULT_DIR)/$(1).log 2>&1; status=$$?; \
+	  line=$$(grep -m1 "^FAIL $(3) " $(FAULT_DIR)/$(1).log); \
+	  if [ $$status -ne 0 ] && [ -n "$$line" ]; then echo "$(1): $$line"; \
+	  else echo "$(1): no failure of $(3), see $(FAULT_DIR)/$(1).log"; exit 1; fi
+endef
+
+define damaged_copy
+	@$(OPENROAD_PYTHON) tests/faults/floorplan_faults.py -- $(CHECK_DB) $(CHECK_CHAINS) $(1) $(FAULT_DIR)/$(1).odb \
+	  > $(FAULT_DIR)/$(1).write.log 2>&1 || { tail -5 $(FAULT_DIR)/$(1).write.log; exit 1; }
+	$(call expect_failure,$(1),$(FAULT_DIR)/$(1).odb,$(2),)
+endef
+
+check-floorplan-faults:
+	@mkdir -p $(FAULT_DIR)
+	$(call damaged_copy,keepout_cell,keepout.instances)
+	$(call damaged_copy,keepout_rail,keepout.supply)
+	$(call damaged_copy,port_edge,pins.west)
+	$(call damaged_copy,macro_turned,macros.facing)
+	$(call damaged_copy,chain_cut,scan.chains)
+	$(call expect_failure,signal_layers,$(CHECK_DB),layers.settings,SIGNAL_LAYERS=M2-M9)
+	$(call expect_failure,missing_setting,$(CHECK_DB),keepout.settings,-u KEEPOUT)
