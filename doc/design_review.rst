@@ -23,7 +23,7 @@ or flow run that covers it. Bench runs are named by their plusargs.
      - serious
      - Back-to-back writes of one key are skipped but the last, and new keys
        take the free way that a rotating pointer picks.
-     - ``test=hot_key``
+     - ``test=drain_race``
    * - 2
      - A drain starts on a full table. Counting old entries as occupied makes
        nearly every descriptor spill at 0.5 records a cycle against the host's
@@ -38,13 +38,13 @@ or flow run that covers it. Bench runs are named by their plusargs.
      - serious
      - One return point after the table. A read is accepted only with two
        words reserved, which spills and drain records never use.
-     - ``test=reads``
+     - ``test=read_stall``
    * - 4
      - The kit's model of ``fakeram_256x128`` ORs each write into the word, so
        a count rewritten with fewer ones reads wrong and clears do nothing.
      - serious
      - The project's own models of both macros, used in every simulation.
-     - ``test=memories``
+     - ``test=memory``
    * - 5
      - One key at full rate wraps its packet count in 0.49 s and its byte count
        in 0.22 s at 9000-byte packets, with no sign in the record.
@@ -59,7 +59,7 @@ or flow run that covers it. Bench runs are named by their plusargs.
      - serious
      - A start during a drain is held until the marker and counted as an
        overrun. The interval counts from the marker.
-     - ``test=overrun``
+     - ``test=drain_race``
    * - 7
      - ``rst_n`` falls just after an edge and ``desc_ready`` stays high for two
        more edges, so logic in reset accepts a descriptor. A forwarded reset
@@ -87,7 +87,7 @@ or flow run that covers it. Bench runs are named by their plusargs.
      - minor
      - The set moves on only after its last clear, and the walker waits two
        slots before reading the next set.
-     - Assertion in ``agg_table``, and ``test=hot_key``
+     - Assertion in ``agg_table``, and ``test=drain_race``
    * - 11
      - A full masked 64-bit count after the SRAM's 240 ps takes about 900 ps
        in RVT against about 600 ps left.
@@ -126,7 +126,7 @@ or flow run that covers it. Bench runs are named by their plusargs.
      - Spills above 73% of descriptors exceed the export's 400 M words/s.
      - minor
      - Spill records of 64 bits, two to a word.
-     - ``test=all_miss``
+     - ``test=full_table``
    * - 17
      - Skipping a write for a same-key successor is wrong when the walker
        reaches the set, or the epoch flips, between the two. The later one
@@ -134,7 +134,7 @@ or flow run that covers it. Bench runs are named by their plusargs.
      - serious
      - The skip also needs the epoch and the walker's set unchanged between
        the two.
-     - ``test=hot_key``
+     - ``test=drain_race``
    * - 18
      - During a drain on a full table with the host ready three cycles in
        four, waiting drain records take every freed queue word, so spills are
@@ -149,7 +149,7 @@ or flow run that covers it. Bench runs are named by their plusargs.
      - serious
      - After eight blocked slots, the next eligible write to that way becomes a
        spill of its own packet, and the walker takes the cycle.
-     - ``test=hot_key``
+     - ``test=drain_race``
    * - 20
      - A forwarded reset asserted asynchronously into running logic of the
        other clock leaves some flops updated and others not, and corrupts read
