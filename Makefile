@@ -158,15 +158,15 @@ include tb/bench.mk
 include model/model.mk
 include checks/checks.mk
 
-# Continuous integration: the function checks with mutants, the flow through
+# Continuous integration: the function checks with coverage and mutants, the flow through
 # placement, the floorplan and scan rules, and signoff's early run on the placed
-# database. Coverage joins at RTL freeze.
+# database.
 CI_DIR := build/ci
 SIGNOFF_CONFIG := signoff/reedling_tma.toml
 
 .PHONY: ci
 ci: views
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_DIR)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DB) --out $(CI_DIR)/early

@@ -562,8 +562,9 @@ their reset values, the table is cleared by the clear walk, and the export queue
 is emptied, so words that the host has not taken are lost. Trie words are kept.
 ``desc_ready`` falls at once, without a clock edge, and rises again within 280
 core cycles after ``rst_n`` rises. ``export_valid`` falls within four
-``host_clk`` cycles after ``rst_n`` falls, and the next word offered is made
-after the reset.
+``host_clk`` cycles after ``rst_n`` falls. A word offered in those four cycles
+may have been made before the reset, and every word offered after
+``export_valid`` has fallen was made after it.
 
 ``host_rst_n`` resets the host clock domain. ``export_valid`` falls at once. The
 queue is emptied, and words that the host has not taken are lost. The trie and

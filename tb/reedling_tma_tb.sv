@@ -1663,6 +1663,105 @@ module reedling_tma_tb;
       stream_stop();
     endtask
 
+    // The interval timer counts ticks from the last marker and stops while a drain
+    // runs, so a manual drain longer than the interval makes no held start.
+    static task automatic drain_timer_pause();
+      longint target;
+      longint overruns_before;
+      longint overruns;
+      longint manual_marker_time;
+      logic [23:0] elapsed;
+      int interval;
+      interval = 8;
+      read_counter(REG_DRAIN_OVERRUN_COUNT, overruns_before);
+      target = markers + 1;
+      push_start_drain();
+      wait_markers(target, 100000, "drain before the timer pause");
+
+      // a drain of the empty table lasts about 30 ticks at a prescale of 99
+      write_register(REG_DRAIN_INTERVAL, 64'(interval));
+      push_start_drain();
+      target = markers + 1;
+      wait_markers(target, 100000, "manual drain longer than the interval");
+      manual_marker_time = last_marker_time;
+      read_counter(REG_DRAIN_OVERRUN_COUNT, overruns);
+      if (overruns != overruns_before) begin
+        fail($sformatf("drain_overrun_count went from %0d to %0d during a manual drain with drain_interval %0d",
+                       overruns_before, overruns, interval));
+      end
+
+      // the timer's own drain follows, counted from the manual drain's marker
+      target = markers + 1;
+      wait_markers(target, 100000, "timer drain after a manual drain");
+      write_register(REG_DRAIN_INTERVAL, 64'd0);
+      elapsed = 24'(last_marker_time - manual_marker_time);
+      if (elapsed < 24'(interval)) begin
+        fail($sformatf("timer drain marked %0d ticks after the previous marker, drain_interval is %0d",
+                       elapsed, interval));
+      end
+      note($sformatf("timer drain marked %0d ticks after the manual drain's marker", elapsed));
+      wait_drain_idle();
+      wait_export_idle();
+    endtask
+
+    // Table writes to way 0 in every slot keep the walker waiting for that way.
+    // A configuration write is never turned into a spill, so the walker only
+    // goes on once the writes stop.
+    static task automatic drain_behind_table_writes();
+      longint target;
+      target = markers + 1;
+      push_start_drain();
+      for (int i = 0; i < 40; i++) begin
+        push_memory_write(SPACE_TABLE, table_address(200, 0), '0, 1'b0);
+      end
+      wait_markers(target, 100000, "drain behind table writes to one way");
+      check_table_entry(200, 0, '0, '1);
+      wait_export_idle();
+    endtask
+
+    // A table write lands on the old entry that the walker offers while the queue
+    // has no room for it. The walker exports the old entry and leaves the new one.
+    static task automatic table_write_under_offer(input int set);
+      int source;
+      int destination;
+      logic [31:0] old_key;
+      logic [31:0] new_key;
+      logic [127:0] replacement;
+      longint target;
+      fresh_pair(set, source, destination);
+      old_key = pair_key(source, destination);
+      push_memory_write(SPACE_TABLE, table_address(set, 1), preset_word(old_key, 3000, 30), 1'b1);
+      fresh_pair(set, source, destination);
+      new_key = pair_key(source, destination);
+      wait_queue_empty();
+      wait_export_idle();
+
+      // 27 responses with the host stalled leave under 20 unreserved words
+      ready_mode = READY_STALLED;
+      repeat (27) begin
+        void'(push_read(SPACE_REGISTER, {8'd0, REG_IDENTITY}, EXPECT_AUTO, '0, '0));
+      end
+      wait_queue_empty();
+      target = markers + 1;
+      push_start_drain();
+      wait_queue_empty();
+      wait_cycles(3000);
+
+      // the drain has flipped the epoch, so the replacement is a new entry
+      replacement = entry_word(1'b1, ~markers[0], 1'b0, new_key, 40'd5000, 28'd50,
+                               24'(time_estimate(core_cycle)));
+      push_memory_write(SPACE_TABLE, table_address(set, 1), replacement, 1'b1);
+      wait_queue_empty();
+      wait_cycles(40);
+      ready_mode = READY_ALWAYS;
+      wait_markers(target, 100000, "drain with a table write on the offered entry");
+      if (!received_packets.exists(old_key) || received_packets[old_key] != 30) begin
+        fail($sformatf("the offered entry of key %08h was not exported whole", old_key));
+      end
+      check_table_entry(set, 1, replacement, '1);
+      wait_export_idle();
+    endtask
+
     static task automatic test_drain_race();
       int source [2];
       int destination [2];
@@ -1734,6 +1833,10 @@ module reedling_tma_tb;
       write_register(REG_DRAIN_INTERVAL, 64'd0);
       wait_markers(target, 150000, "held start during a timer drain");
       stream_stop();
+      final_drain();
+      drain_timer_pause();
+      drain_behind_table_writes();
+      table_write_under_offer(20);
       final_drain();
       check_counters(0, 3, 1'b0);
     endtask
@@ -1942,6 +2045,73 @@ module reedling_tma_tb;
       check_counters(0, 0, 1'b1);
     endtask
 
+    // A spill and an overflow record in consecutive slots, in both orders. The
+    // spill cannot pair with the overflow record, and neither may be lost.
+    static task automatic records_in_adjacent_slots();
+      int spill_source [3];
+      int spill_destination [3];
+      int source [2];
+      int destination [2];
+      logic [31:0] key [2];
+      fill_set(150);
+      for (int i = 0; i < 3; i++) begin
+        fresh_pair(150, spill_source[i], spill_destination[i]);
+      end
+      for (int i = 0; i < 2; i++) begin
+        fresh_pair(130 + 10 * i, source[i], destination[i]);
+        key[i] = pair_key(source[i], destination[i]);
+        push_memory_write(SPACE_TABLE, table_address(130 + 10 * i, 0),
+                          preset_word(key[i], 2000, PACKET_COUNT_MAX), 1'b1);
+      end
+      wait_queue_empty();
+
+      // spill then overflow, then overflow then spill, then a spill alone
+      push_packet(descriptor_packet(spill_source[0], spill_destination[0], random_length()), 0);
+      push_packet(descriptor_packet(source[0], destination[0], random_length()), 0);
+      push_packet(descriptor_packet(source[1], destination[1], random_length()), 0);
+      push_packet(descriptor_packet(spill_source[1], spill_destination[1], random_length()), 0);
+      push_packet(descriptor_packet(spill_source[2], spill_destination[2], random_length()), 4);
+      wait_export_idle();
+      for (int i = 0; i < 2; i++) begin
+        if (!overflow_seen.exists(key[i]) || overflow_seen[key[i]] != 1) begin
+          fail($sformatf("expected one overflow record for key %08h, next to a spill", key[i]));
+        end
+      end
+    endtask
+
+    // Counts of all ones but one zero bit, so that one more packet carries into
+    // that bit and stops there. The zero bit is bit 12 to 39 of the byte count
+    // and bit 0 to 27 of the packet count.
+    static task automatic carries_into_a_zero_bit();
+      int source [28];
+      int destination [28];
+      logic [31:0] key [28];
+      longint bytes [28];
+      longint packets [28];
+      logic [15:0] length [28];
+      for (int i = 0; i < 28; i++) begin
+        fresh_pair(160 + i, source[i], destination[i]);
+        key[i] = pair_key(source[i], destination[i]);
+        bytes[i] = BYTE_COUNT_MAX - (64'd1 << (i + 12));
+        packets[i] = PACKET_COUNT_MAX - (64'd1 << i);
+        push_memory_write(SPACE_TABLE, table_address(160 + i, 1), preset_word(key[i], bytes[i], packets[i]),
+                          1'b1);
+      end
+      for (int i = 0; i < 28; i++) begin
+        length[i] = 16'(64 + random_below(4000));
+        wait_room(2);
+        push_packet(descriptor_packet(source[i], destination[i], length[i]), 0);
+      end
+      for (int i = 0; i < 28; i++) begin
+        wait_room(4);
+        check_table_entry(160 + i, 1,
+                          entry_word(1'b1, markers[0], 1'b0, key[i], 40'(bytes[i] + longint'(length[i])),
+                                     28'(packets[i] + 1), 24'd0),
+                          {{104{1'b1}}, 24'd0});
+      end
+      wait_export_idle();
+    endtask
+
     static task automatic test_overflow();
       int source [4];
       int destination [4];
@@ -1968,6 +2138,8 @@ module reedling_tma_tb;
           !overflow_seen.exists(key[1]) || overflow_seen[key[1]] != 1) begin
         fail("expected one overflow record for each key preset near a limit");
       end
+      records_in_adjacent_slots();
+      carries_into_a_zero_bit();
 
       // the same near the limits with the queue full: the entries saturate
       spill_set = 90;
@@ -2010,8 +2182,8 @@ module reedling_tma_tb;
       wait_export_idle();
       final_drain();
       check_counters(7, 0, 1'b1);
-      if (overflow_records != 2) begin
-        fail($sformatf("%0d overflow records, expected 2", overflow_records));
+      if (overflow_records != 4) begin
+        fail($sformatf("%0d overflow records, expected 4", overflow_records));
       end
     endtask
 
@@ -2789,6 +2961,22 @@ module reedling_tma_tb;
     end
     if (rst_n === 1'b1 && desc_ready !== 1'b1) begin
       bench::fail($sformatf("desc_ready still low %0d core cycles after rst_n rose", cycles));
+    end
+  end
+
+  // and not before the clear walk can have ended
+  always @(posedge rst_n) begin
+    for (int edges = 1; edges < CLEAR_MIN_EDGES; edges++) begin
+      @(posedge clk);
+      @(negedge clk);
+      if (rst_n !== 1'b1) begin
+        break;
+      end
+      if (desc_ready === 1'b1) begin
+        bench::fail($sformatf("desc_ready high %0d core cycles after rst_n rose, before the clear walk of 256 sets can end",
+                              edges));
+        break;
+      end
     end
   end
 
