@@ -157,6 +157,7 @@ clean_flow:
 include tb/bench.mk
 include model/model.mk
 include checks/checks.mk
+include checks/own.mk
 
 # Continuous integration: the function checks with coverage and mutants, the flow through
 # placement, the floorplan and scan rules, and signoff's early run on the placed

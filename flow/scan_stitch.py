@@ -166,8 +166,24 @@ for ports, clock in ((core_chains, "clk"), (host_chains, "host_clk")):
             chain.insert(0, chain.pop())
         chains[index] = chain
 
+# The tie low that drove each scan_out in the RTL, with the buffer that
+# synthesis put before the port, drives nothing once the port is on its chain.
+def remove_dead_drivers(net):
+    loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+    if loads or net.getBTerms():
+        return
+    drivers = [iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()]
+    odb.dbNet_destroy(net)
+    for inst in drivers:
+        if not inst.getMaster().getName().startswith(("TIE", "BUF")):
+            fail(f"{inst.getName()} drove an old scan_out net")
+        inputs = [iterm.getNet() for iterm in inst.getITerms() if iterm.isInputSignal() and iterm.getNet()]
+        odb.dbInst_destroy(inst)
+        for upstream in inputs:
+            remove_dead_drivers(upstream)
+
+
 # stitching
-tie_cells = set()
 for index, chain in sorted(chains.items()):
     if not chain:
         fail(f"chain {index} is empty")
@@ -187,19 +203,9 @@ for index, chain in sorted(chains.items()):
             by_name[name].findITerm("QN").connect(net)
     old = scan_out.getNet()
     if old is not None:
-        for iterm in old.getITerms():
-            if iterm.getInst().getMaster().getName().startswith("TIE"):
-                tie_cells.add(iterm.getInst())
         scan_out.disconnect()
+        remove_dead_drivers(old)
     scan_out.connect(net)
-
-# unused tie cells
-for inst in tie_cells:
-    output = [iterm for iterm in inst.getITerms() if iterm.isOutputSignal()][0]
-    net = output.getNet()
-    if net is not None and not net.getBTerms() and len(net.getITerms()) == 1:
-        odb.dbInst_destroy(inst)
-        odb.dbNet_destroy(net)
 
 with open(os.environ["SCAN_CHAINS_JSON"], "w") as listing:
     json.dump({str(index): {"clock": domain[chain[0]], "scan_in": f"scan_in[{index}]",

@@ -125,6 +125,7 @@ module reedling_tma
       .clk                 (clk),
       .cluster_clk         (trie_clk[level / 4]),
       .reset               (core_reset),
+      .scan_en             (scan_en),
       .token_in            (trie_token[level]),
       .sram_address        (trie_sram_address[level]),
       .sram_enable         (trie_sram_enable[level]),

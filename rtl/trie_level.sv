@@ -6,6 +6,7 @@ module trie_level
   input  logic         clk,
   input  logic         cluster_clk,
   input  logic         reset,
+  input  logic         scan_en,
 
   input  token_t       token_in,
   input  logic [7:0]   sram_address,
@@ -36,16 +37,46 @@ module trie_level
     .read_data (read_data)
   );
 
-  // Both stages load in every cluster cycle and only the valid bits are
-  // reset, because nothing reads the data of an empty stage.
+  // The valid bits run on the cluster clock and are reset. Each stage's data
+  // has a leaf gate enabled by the valid flop one stage upstream, so an empty
+  // stage is not clocked, and nothing reads the data of an empty stage.
+  logic count_clk;
+  logic read_clk;
+
+  clock_gate u_count_gate (
+    .clk        (cluster_clk),
+    .enable     (token_in.valid | reset),
+    .test_enable(scan_en),
+    .gated_clk  (count_clk)
+  );
+
   token_t count_token;
+  token_t count_data;
+  logic   count_valid;
 
   always_ff @(posedge cluster_clk) begin
-    count_token <= token_in;
     if (reset) begin
-      count_token.valid <= 1'b0;
+      count_valid <= 1'b0;
+    end else begin
+      count_valid <= token_in.valid;
     end
   end
+
+  always_ff @(posedge count_clk) begin
+    count_data <= token_in;
+  end
+
+  always_comb begin
+    count_token = count_data;
+    count_token.valid = count_valid;
+  end
+
+  clock_gate u_read_gate (
+    .clk        (cluster_clk),
+    .enable     (count_valid | reset),
+    .test_enable(scan_en),
+    .gated_clk  (read_clk)
+  );
 
   // word decode
   logic looking;
@@ -96,12 +127,24 @@ module trie_level
 
   // read stage
   token_t read_token;
+  token_t read_data_token;
+  logic   read_valid;
 
   always_ff @(posedge cluster_clk) begin
-    read_token <= stage_token;
     if (reset) begin
-      read_token.valid <= 1'b0;
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= count_valid;
     end
+  end
+
+  always_ff @(posedge read_clk) begin
+    read_data_token <= stage_token;
+  end
+
+  always_comb begin
+    read_token = read_data_token;
+    read_token.valid = read_valid;
   end
 
   assign fail_late = descend_q & overflow;
@@ -185,9 +228,12 @@ module trie_level
     logic [3:0][4:0] partial_q;
     logic [7:0]      base;
 
-    always_ff @(posedge cluster_clk) begin
+    always_ff @(posedge read_clk) begin
       partial_q <= partial;
       base <= read_data[71:64];
+    end
+
+    always_ff @(posedge cluster_clk) begin
       if (reset) begin
         descend_q <= 1'b0;
         next_access_q <= 1'b0;

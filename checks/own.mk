@@ -1,0 +1,83 @@
+# targets that sign-off does not measure
+OWN_DIR := build/own_checks
+OWN_DB ?= $(PLACE_DB)
+OWN_NETLIST ?= $(OWN_DB)
+OWN_CHAINS ?= $(SCAN_CHAINS_JSON)
+OWN_SPEF ?=
+OWN_RTL ?= rtl
+OWN_FILTER := grep -v -E '^(OpenROAD |Features included|This program is licensed|Components of this program|\[INFO|\[WARNING)'
+
+# Each check writes its log and prints its figure, and its exit code is the check's.
+define own_check
+	@mkdir -p $(OWN_DIR)
+	@$(2) > $(OWN_DIR)/$(1).log 2>&1; status=$$?; $(OWN_FILTER) $(OWN_DIR)/$(1).log; exit $$status
+endef
+
+.PHONY: check-own check-slvt check-gated check-sram-enables check-reset-x check-scan-shift check-power check-own-faults
+
+check-slvt:
+	$(call own_check,slvt_share,$(OPENROAD_PYTHON) checks/slvt_share.py -- $(OWN_DB))
+
+check-gated:
+	$(call own_check,gated_flops,$(OPENROAD_PYTHON) checks/gated_flops.py -- $(OWN_DB))
+
+check-sram-enables:
+	$(call own_check,sram_enables,$(PYTHON) checks/sram_enables.py --rtl $(OWN_RTL) --out $(OWN_DIR)/sram_enables)
+
+check-reset-x:
+	$(call own_check,reset_x,$(PYTHON) checks/reset_x.py --rtl $(OWN_RTL) --out $(OWN_DIR)/reset_x)
+
+check-scan-shift:
+	$(call own_check,scan_shift,$(PYTHON) checks/scan_shift.py $(OWN_NETLIST) --chains $(OWN_CHAINS) \
+	  --out $(OWN_DIR)/scan_shift)
+
+check-power: views
+	$(call own_check,power_ratios,$(PYTHON) checks/power_ratios.py $(OWN_DB) $(if $(OWN_SPEF),--spef $(OWN_SPEF)) \
+	  --views $(VIEWS_DIR) --out $(OWN_DIR)/power_ratios)
+
+# every check runs, and the target fails if any of them failed
+OWN_CHECKS := check-slvt check-gated check-sram-enables check-reset-x check-scan-shift check-power
+OWN_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+
+check-own:
+	@status=0; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory -f $(OWN_MAKEFILE) $$check || status=1; \
+	done; \
+	exit $$status
+
+# Each damaged copy must make its check fail with a measured figure, not stop it from running,
+# and with the line given where the damage has one place.
+FAULT_DIR := $(OWN_DIR)/faults
+
+define own_fault
+	@$(2) > $(FAULT_DIR)/$(1).log 2>&1; status=$$?; \
+	  verdict=$$(grep -E '^(PASS|FAIL) $(1)' $(FAULT_DIR)/$(1).log | tail -n 1); \
+	  figure=$$(grep -E '^$(1) ' $(FAULT_DIR)/$(1).log | tail -n 1); \
+	  if [ -n '$(3)' ] && ! grep -qE '$(3)' $(FAULT_DIR)/$(1).log; then verdict="$$verdict, no line $(3)"; fi; \
+	  if [ $$status -eq 1 ] && [ "$$verdict" = "FAIL $(1)" ]; then echo "$(1) fault: $$figure"; \
+	  else echo "$(1) fault: not caught ($$verdict, exit $$status), see $(FAULT_DIR)/$(1).log"; exit 1; fi
+endef
+
+define damage
+	@$(2) > $(FAULT_DIR)/$(1).damage.log 2>&1 || { tail -5 $(FAULT_DIR)/$(1).damage.log; exit 1; }
+endef
+
+check-own-faults: views
+	@mkdir -p $(FAULT_DIR)
+	$(call damage,slvt_share,$(OPENROAD_PYTHON) tests/faults/slvt_share.py -- $(OWN_DB) $(FAULT_DIR)/slvt_share.odb)
+	$(call own_fault,slvt_share,$(OPENROAD_PYTHON) checks/slvt_share.py -- $(FAULT_DIR)/slvt_share.odb)
+	$(call damage,gated_flops,$(OPENROAD_PYTHON) tests/faults/gated_flops.py -- $(OWN_DB) $(FAULT_DIR)/gated_flops.odb)
+	$(call own_fault,gated_flops,$(OPENROAD_PYTHON) checks/gated_flops.py -- $(FAULT_DIR)/gated_flops.odb)
+	$(call damage,sram_enables,$(PYTHON) tests/faults/sram_enables.py $(OWN_RTL) $(FAULT_DIR)/sram_enables_rtl)
+	$(call own_fault,sram_enables,$(PYTHON) checks/sram_enables.py --rtl $(FAULT_DIR)/sram_enables_rtl \
+	  --out $(FAULT_DIR)/sram_enables)
+	$(call damage,reset_x,$(PYTHON) tests/faults/reset_x.py $(OWN_RTL) $(FAULT_DIR)/reset_x_rtl)
+	$(call own_fault,reset_x,$(PYTHON) checks/reset_x.py --rtl $(FAULT_DIR)/reset_x_rtl --out $(FAULT_DIR)/reset_x)
+	$(call damage,scan_shift,$(PYTHON) tests/faults/scan_shift.py $(OWN_NETLIST) $(OWN_CHAINS) $(FAULT_DIR)/scan_shift.v)
+	$(call own_fault,scan_shift,$(PYTHON) checks/scan_shift.py $(FAULT_DIR)/scan_shift.v --chains $(OWN_CHAINS) \
+	  --out $(FAULT_DIR)/scan_shift,^  chain  5 .* [1-9][0-9]* wrong)
+	$(call damage,power_ratios,$(OPENROAD_PYTHON) tests/faults/power_ratios.py -- $(OWN_DB) $(FAULT_DIR)/power_ratios.v \
+	  $(FAULT_DIR)/power_ratios.odb)
+	$(call own_fault,power_ratios,$(PYTHON) checks/power_ratios.py $(FAULT_DIR)/power_ratios.odb \
+	  --netlist $(FAULT_DIR)/power_ratios.v --views $(VIEWS_DIR) --out $(FAULT_DIR)/power_ratios)
