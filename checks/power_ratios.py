@@ -69,10 +69,7 @@ with open(netlist) as netlist_file:
     text = netlist_file.read()
 sequential, unmodelled = sequential_models(text)
 logic_files = [name for name in kit_model_files() if "_SEQ_" not in name]
-# The power models hold their output between reads, where the bench's models make it
-# undefined, which Verilator would turn into toggles that no SRAM makes.
-project_models = sorted(os.path.join("checks/power_models", name) for name in os.listdir("checks/power_models")
-                        if name.endswith(".sv"))
+project_models = sorted(os.path.join("tb/models", name) for name in os.listdir("tb/models") if name.endswith(".sv"))
 known = model_modules(project_models) | set(re.findall(r"^module\s+(\w+)", sequential, re.MULTILINE))
 wrappers, missing = flavour_wrappers(text, kit_ports(logic_files), known)
 if unmodelled or missing:
@@ -226,7 +223,6 @@ if arguments.spef:
 else:
     print("  estimates: every figure rests on parasitics estimated from placement, clock nets without their tree, "
           "and the macros' typical-only views for their pin loads")
-print("  estimates: activity comes from memory models whose outputs hold between reads")
 print(f"  estimates: macro power is the specification's {MACRO_MW['fakeram_256x128']} mW per 256x128 macro and "
       f"{MACRO_MW['fakeregfile_64x64']} mW per 1R1W macro, scaled by enable duty, and is left out of both ratios")
 print(f"  idle/full {idle_pct:.1f}% (limit {IDLE_LIMIT_PCT:.0f}%), quarter/full {quarter_pct:.1f}% "
