@@ -35,3 +35,27 @@ export CLOCK_LAYERS ?= M4-M7
 export PLACE_DENSITY ?= 0.60
 export CELL_PAD ?= 0
 export SETUP_MARGIN ?= 0
+
+# clock tree
+export CLOCK_WIRE_LAYER ?= M5
+export CTS_BUFFERS ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_ROOT_BUFFER ?= BUFx12_ASAP7_75t_L
+# RVT chain buffers scale with the corner like the registers' gates, which keeps the fast-corner lead
+export MACRO_CLOCK_LEAD ?= 20 40
+export MACRO_CLOCK_BUFFER ?= BUFx4_ASAP7_75t_R
+export MACRO_CLOCK_DRIVER ?= BUFx12f_ASAP7_75t_R
+export MACRO_CLOCK_CHAIN ?= 8
+export MACRO_CLOCK_TRIALS ?= 6
+export HOLD_MARGIN ?= 5
+
+# routing
+# At 0.25 on every layer the global route used 17% of M2, 24% of M3 and less above, with no
+# overflow. M2 also carries the rails and most pin access, so it keeps half its tracks free.
+export LAYER_ADJUSTMENTS ?= M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2
+export ROUTE_THREADS ?= 8
+export ROUTE_ITERATIONS ?= 64
+
+# finishing
+export FILL_CELLS ?= FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+# neither macro has a layout in the kit, so both stay empty cells in the GDS
+export GDS_ALLOW_EMPTY ?= fake.*

@@ -38,3 +38,23 @@ area with taps.
      - not run
      - 29,292
      - First placement of the full design
+   * - 3
+     - becc0bc
+     - placement
+     - +22.3
+     - 0.0
+     - -4.5
+     - not run
+     - not run
+     - 29,367
+     - Trie stage gates for quarter load
+   * - 4
+     - becc0bc
+     - clock tree
+     - -64.1
+     - -365.7
+     - +3.2
+     - not run
+     - not run
+     - 29,367 and 2,177 hold buffers
+     - Trie stage gates for quarter load

@@ -1,0 +1,76 @@
+# physical design flow, clock tree through GDS
+
+export CTS_DB := $(FLOW_DIR)/6_1_cts.odb
+export CTS_REPORT := $(FLOW_DIR)/6_1_cts.txt
+export CTS_TIMING := $(FLOW_DIR)/6_1_cts.timing.rpt
+export GROUTE_DB := $(FLOW_DIR)/6_2_groute.odb
+export GROUTE_REPORT := $(FLOW_DIR)/6_2_groute.txt
+export GROUTE_TIMING := $(FLOW_DIR)/6_2_groute.timing.rpt
+export CONGESTION_REPORT := $(FLOW_DIR)/6_2_congestion.rpt
+export ROUTE_DB := $(FLOW_DIR)/6_3_route.odb
+export ROUTE_REPORT := $(FLOW_DIR)/6_3_route.txt
+export ROUTE_DRC := $(FLOW_DIR)/6_3_route.drc.rpt
+export FINAL_DB := $(FLOW_DIR)/6_final.odb
+export FINAL_DEF := $(FLOW_DIR)/6_final.def
+export FINAL_NETLIST := $(FLOW_DIR)/6_final.v
+export FINAL_SPEF := $(FLOW_DIR)/6_final.spef
+export FINAL_REPORT := $(FLOW_DIR)/6_final.txt
+export FINAL_TIMING := $(FLOW_DIR)/6_final.timing.rpt
+export FINAL_GDS := $(FLOW_DIR)/6_final.gds
+
+.PHONY: cts groute route finish gds backend
+cts: $(CTS_DB)
+groute: $(GROUTE_DB)
+route: $(ROUTE_DB)
+finish: $(FINAL_DB)
+gds: $(FINAL_GDS)
+backend: gds
+
+TIMING_SCRIPTS = $(SDC_FILE) flow/libraries.tcl flow/parasitics.tcl flow/clock_arrivals.tcl
+
+CTS_INPUTS = $(PLACE_DB) $(TIMING_SCRIPTS) flow/cts.tcl flow/cts_macro_clocks.tcl
+CTS_SETTINGS = $(DONT_USE_CELLS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(CLOCK_WIRE_LAYER) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) \
+  $(MACRO_CLOCK_LEAD) $(MACRO_CLOCK_BUFFER) $(MACRO_CLOCK_DRIVER) $(MACRO_CLOCK_CHAIN) $(MACRO_CLOCK_TRIALS) \
+  $(CELL_PAD) $(SETUP_MARGIN) $(HOLD_MARGIN)
+
+$(CTS_DB).md5: $(PLACE_DB) FORCE
+	$(call content_stamp,$(CTS_INPUTS),$(CTS_SETTINGS))
+
+$(CTS_DB): $(CTS_DB).md5
+	$(call run,6_1_cts,$(OPENROAD_RUN) flow/cts.tcl)
+	@cat $(CTS_REPORT)
+
+GROUTE_INPUTS = $(CTS_DB) $(TIMING_SCRIPTS) flow/global_route.tcl
+GROUTE_SETTINGS = $(DONT_USE_CELLS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(LAYER_ADJUSTMENTS) $(SETUP_MARGIN) $(HOLD_MARGIN)
+
+$(GROUTE_DB).md5: $(CTS_DB) FORCE
+	$(call content_stamp,$(GROUTE_INPUTS),$(GROUTE_SETTINGS))
+
+# The router prints overflow only in its log, so the last congestion table's total is copied out.
+$(GROUTE_DB): $(GROUTE_DB).md5
+	$(call run,6_2_global_route,$(OPENROAD_RUN) flow/global_route.tcl)
+	@awk '/Final congestion report/ {table = 1} table && /^Total/ {overflow = $$NF; table = 0} \
+	  END {print "overflow", overflow}' $(LOG_DIR)/6_2_global_route.log >> $(GROUTE_REPORT)
+	@cat $(GROUTE_REPORT)
+
+$(ROUTE_DB).md5: $(GROUTE_DB) FORCE
+	$(call content_stamp,$(GROUTE_DB) flow/detail_route.tcl,$(SIGNAL_LAYERS) $(ROUTE_THREADS) $(ROUTE_ITERATIONS))
+
+$(ROUTE_DB): $(ROUTE_DB).md5
+	$(call run,6_3_detail_route,$(OPENROAD_RUN) flow/detail_route.tcl)
+	@cat $(ROUTE_REPORT)
+
+FINAL_INPUTS = $(ROUTE_DB) $(TIMING_SCRIPTS) flow/finish.tcl
+
+$(FINAL_DB).md5: $(ROUTE_DB) FORCE
+	$(call content_stamp,$(FINAL_INPUTS),$(FILL_CELLS))
+
+$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF) &: $(FINAL_DB).md5
+	$(call run,6_4_finish,$(OPENROAD_RUN) flow/finish.tcl)
+	@cat $(FINAL_REPORT)
+
+$(FINAL_GDS).md5: $(FINAL_DEF) FORCE
+	$(call content_stamp,$(FINAL_DEF) flow/gds.py,$(GDS_ALLOW_EMPTY) $(SYNTH_VT) $(MACRO_NAMES))
+
+$(FINAL_GDS): $(FINAL_GDS).md5
+	$(call run,6_5_gds,$(KLAYOUT) -zz -r flow/gds.py)

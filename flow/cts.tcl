@@ -1,0 +1,76 @@
+set_thread_count $::env(THREADS)
+read_db $::env(PLACE_DB)
+source $::env(FLOW_SCRIPTS)/libraries.tcl
+read_constraints $::env(SDC_FILE)
+source $::env(FLOW_SCRIPTS)/parasitics.tcl
+
+set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+
+# The tree builder would put the SRAM and register file clock pins on a macro tree of their own,
+# with arrivals far from their flops. They are taken off here and hung on the built tree below.
+set block [ord::get_db_block]
+set detached_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK" || $net eq "NULL"} continue
+    lappend detached_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
+    $iterm disconnect
+  }
+}
+
+# clock trees for clk and host_clk
+repair_clock_inverters
+# dummy loads stop the builder with CTS-0118 on this kit, so balancing uses delay buffers alone
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+  -sink_clustering_enable -dont_use_dummy_load -repair_clock_nets
+
+set_placement_padding -global -left $::env(CELL_PAD) -right $::env(CELL_PAD)
+detailed_placement
+
+# propagated clocks, port budgets from the built tree
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+estimate_parasitics -placement
+
+source $::env(FLOW_SCRIPTS)/clock_arrivals.tcl
+source $::env(FLOW_SCRIPTS)/cts_macro_clocks.tcl
+
+# port budgets again, with the macro clock buffers on the tree
+read_constraints $::env(SDC_FILE)
+estimate_parasitics -placement
+
+# setup at the slow corner, then hold at the fast corner
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+set cells_before_hold [llength [$block getInsts]]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set hold_buffers [expr {[llength [$block getInsts]] - $cells_before_hold}]
+
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose
+
+write_db $::env(CTS_DB)
+
+# reports
+estimate_parasitics -placement
+
+sta::redirect_file_begin $::env(CTS_TIMING)
+report_clock_skew -digits 1
+report_checks -path_delay max -corner slow -format full_clock_expanded -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -corner fast -format full_clock_expanded -fields {slew cap fanout} -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+sta::redirect_file_end
+
+set report [open $::env(CTS_REPORT) w]
+puts $report [format "setup_wns_ps %.1f" [worst_slack -corner slow -max]]
+puts $report [format "setup_tns_ps %.1f" [total_negative_slack -corner slow -max]]
+puts $report [format "hold_wns_ps %.1f" [worst_slack -corner fast -min]]
+puts $report [format "hold_tns_ps %.1f" [total_negative_slack -corner fast -min]]
+puts $report "hold_buffers $hold_buffers"
+puts $report [clock_summary]
+close $report
