@@ -156,6 +156,7 @@ clean_flow:
 # bench and model
 include tb/bench.mk
 include model/model.mk
+include flow/backend.mk
 include checks/checks.mk
 include checks/own.mk
 
@@ -171,3 +172,12 @@ ci: views
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DB) --out $(CI_DIR)/early
+
+# The whole sign-off: the flow to GDS, signoff's run of every check, and the
+# project's own checks on the final database. It takes hours.
+.PHONY: signoff
+signoff: views
+	$(MAKE) gds
+	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) check-floorplan CHECK_DB=$(FINAL_DB)
+	$(MAKE) check-own OWN_DB=$(FINAL_DB) OWN_SPEF=$(FINAL_SPEF)
