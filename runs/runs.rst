@@ -57,4 +57,4 @@ area with taps.
      - not run
      - not run
      - 29,367 and 2,177 hold buffers
-     - Trie stage gates for quarter load
+     - Trie stage gates for quarter load, First clock tree
