@@ -131,7 +131,10 @@ of the previous level also drives a configuration write or read at this level's
 SRAM when the token's level field names it.
 
 The SRAM's enable is high only in a cycle with a read or a write. ``busy`` is
-high when either stage holds a valid token.
+high when either stage holds a valid token. The two valid bits run on the
+cluster clock. Each stage's data registers have a leaf gate enabled by the valid
+flop one stage upstream, because at a quarter of the descriptor rate every
+cluster holds a token in every cycle and its cluster gate never closes.
 
 Timing budget. The SRAM gives data 218 ps after its clock. The count stage
 leaves about 300 ps after the four 16-bit counts. The read stage adds five small
