@@ -54,7 +54,7 @@ $(GROUTE_DB): $(GROUTE_DB).md5
 	@cat $(GROUTE_REPORT)
 
 $(ROUTE_DB).md5: $(GROUTE_DB) FORCE
-	$(call content_stamp,$(GROUTE_DB) flow/detail_route.tcl,$(SIGNAL_LAYERS) $(ROUTE_THREADS) $(ROUTE_ITERATIONS))
+	$(call content_stamp,$(GROUTE_DB) flow/detail_route.tcl,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ROUTE_THREADS) $(ROUTE_ITERATIONS))
 
 $(ROUTE_DB): $(ROUTE_DB).md5
 	$(call run,6_3_detail_route,$(OPENROAD_RUN) flow/detail_route.tcl)

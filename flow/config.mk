@@ -56,6 +56,7 @@ export ROUTE_THREADS ?= 8
 export ROUTE_ITERATIONS ?= 64
 
 # finishing
-export FILL_CELLS ?= FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+# the filler placer matches each gap's threshold implant, so every flavour in use needs its own
+export FILL_CELLS ?= $(foreach tag,R L SL,FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
 # neither macro has a layout in the kit, so both stay empty cells in the GDS
 export GDS_ALLOW_EMPTY ?= fake.*

@@ -4,9 +4,8 @@ if {![grt::have_routes]} {
   error "$::env(GROUTE_DB) holds no global routes"
 }
 
-lassign [split $::env(SIGNAL_LAYERS) -] bottom_layer top_layer
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 detailed_route -output_drc $::env(ROUTE_DRC) -output_maze $::env(FLOW_DIR)/6_3_route.maze.log \
-  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -droute_end_iter $::env(ROUTE_ITERATIONS) -drc_report_iter_step 10 -verbose 1
 
 set violations [drt::detailed_route_num_drvs]

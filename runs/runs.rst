@@ -58,3 +58,13 @@ area with taps.
      - not run
      - 29,367 and 2,177 hold buffers
      - Trie stage gates for quarter load, First clock tree
+   * - 5
+     - 547f1a8
+     - detailed route
+     - -106.9 (global route)
+     - -528.1
+     - +5.0
+     - 0
+     - 0 (router)
+     - 29,292 before the tree
+     - First detailed route
