@@ -10,6 +10,9 @@ export CONGESTION_REPORT := $(FLOW_DIR)/6_2_congestion.rpt
 export ROUTE_DB := $(FLOW_DIR)/6_3_route.odb
 export ROUTE_REPORT := $(FLOW_DIR)/6_3_route.txt
 export ROUTE_DRC := $(FLOW_DIR)/6_3_route.drc.rpt
+export REPAIR_DB := $(FLOW_DIR)/6_4_repair.odb
+export REPAIR_SPEF := $(FLOW_DIR)/6_4_repair.spef
+export REPAIR_REPORT := $(FLOW_DIR)/6_4_repair.txt
 export FINAL_DB := $(FLOW_DIR)/6_final.odb
 export FINAL_DEF := $(FLOW_DIR)/6_final.def
 export FINAL_NETLIST := $(FLOW_DIR)/6_final.v
@@ -18,10 +21,11 @@ export FINAL_REPORT := $(FLOW_DIR)/6_final.txt
 export FINAL_TIMING := $(FLOW_DIR)/6_final.timing.rpt
 export FINAL_GDS := $(FLOW_DIR)/6_final.gds
 
-.PHONY: cts groute route finish gds backend
+.PHONY: cts groute route repair finish gds backend
 cts: $(CTS_DB)
 groute: $(GROUTE_DB)
 route: $(ROUTE_DB)
+repair: $(REPAIR_DB)
 finish: $(FINAL_DB)
 gds: $(FINAL_GDS)
 backend: gds
@@ -30,8 +34,8 @@ TIMING_SCRIPTS = $(SDC_FILE) flow/libraries.tcl flow/parasitics.tcl flow/clock_a
 
 CTS_INPUTS = $(PLACE_DB) $(TIMING_SCRIPTS) flow/cts.tcl flow/cts_macro_clocks.tcl
 CTS_SETTINGS = $(DONT_USE_CELLS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(CLOCK_WIRE_LAYER) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) \
-  $(MACRO_CLOCK_LEAD) $(MACRO_CLOCK_BUFFER) $(MACRO_CLOCK_DRIVER) $(MACRO_CLOCK_CHAIN) $(MACRO_CLOCK_TRIALS) \
-  $(CELL_PAD) $(SETUP_MARGIN) $(HOLD_MARGIN)
+  $(CLOCK_PIN_SLEW) $(CLOCK_BALANCE_TOLERANCE) $(MACRO_CLOCK_LEAD) $(MACRO_CLOCK_BUFFER) $(MACRO_CLOCK_DRIVER) \
+  $(MACRO_CLOCK_CHAIN) $(MACRO_CLOCK_TRIALS) $(CELL_PAD) $(SETUP_MARGIN) $(HOLD_MARGIN)
 
 $(CTS_DB).md5: $(PLACE_DB) FORCE
 	$(call content_stamp,$(CTS_INPUTS),$(CTS_SETTINGS))
@@ -41,7 +45,8 @@ $(CTS_DB): $(CTS_DB).md5
 	@cat $(CTS_REPORT)
 
 GROUTE_INPUTS = $(CTS_DB) $(TIMING_SCRIPTS) flow/global_route.tcl
-GROUTE_SETTINGS = $(DONT_USE_CELLS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(LAYER_ADJUSTMENTS) $(SETUP_MARGIN) $(HOLD_MARGIN)
+GROUTE_SETTINGS = $(DONT_USE_CELLS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(LAYER_ADJUSTMENTS) $(MAX_FANOUT) $(ROUTE_SETUP_MARGIN) \
+  $(ROUTE_HOLD_MARGIN)
 
 $(GROUTE_DB).md5: $(CTS_DB) FORCE
 	$(call content_stamp,$(GROUTE_INPUTS),$(GROUTE_SETTINGS))
@@ -60,17 +65,28 @@ $(ROUTE_DB): $(ROUTE_DB).md5
 	$(call run,6_3_detail_route,$(OPENROAD_RUN) flow/detail_route.tcl)
 	@cat $(ROUTE_REPORT)
 
-FINAL_INPUTS = $(ROUTE_DB) $(TIMING_SCRIPTS) flow/finish.tcl
+REPAIR_INPUTS = $(ROUTE_DB) $(TIMING_SCRIPTS) flow/route_repair.tcl
+REPAIR_SETTINGS = $(DONT_USE_CELLS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(LAYER_ADJUSTMENTS) $(MAX_FANOUT) $(ROUTE_SETUP_MARGIN) $(ROUTE_HOLD_MARGIN) \
+  $(CLOCK_PIN_SLEW) $(ROUTE_THREADS) $(ROUTE_ITERATIONS)
 
-$(FINAL_DB).md5: $(ROUTE_DB) FORCE
+$(REPAIR_DB).md5: $(ROUTE_DB) FORCE
+	$(call content_stamp,$(REPAIR_INPUTS),$(REPAIR_SETTINGS))
+
+$(REPAIR_DB): $(REPAIR_DB).md5
+	$(call run,6_4_repair,$(OPENROAD_RUN) flow/route_repair.tcl)
+	@cat $(REPAIR_REPORT)
+
+FINAL_INPUTS = $(REPAIR_DB) $(TIMING_SCRIPTS) flow/finish.tcl
+
+$(FINAL_DB).md5: $(REPAIR_DB) FORCE
 	$(call content_stamp,$(FINAL_INPUTS),$(FILL_CELLS))
 
 $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF) &: $(FINAL_DB).md5
-	$(call run,6_4_finish,$(OPENROAD_RUN) flow/finish.tcl)
+	$(call run,6_5_finish,$(OPENROAD_RUN) flow/finish.tcl)
 	@cat $(FINAL_REPORT)
 
 $(FINAL_GDS).md5: $(FINAL_DEF) FORCE
 	$(call content_stamp,$(FINAL_DEF) flow/gds.py,$(GDS_ALLOW_EMPTY) $(SYNTH_VT) $(MACRO_NAMES))
 
 $(FINAL_GDS): $(FINAL_GDS).md5
-	$(call run,6_5_gds,$(KLAYOUT) -zz -r flow/gds.py)
+	$(call run,6_6_gds,$(KLAYOUT) -zz -r flow/gds.py)

@@ -79,3 +79,136 @@ proc clock_summary {} {
   }
   return [join $lines "\n"]
 }
+
+# Register clock pins whose slew at the slow corner is over the limit sit at the far end of a
+# long leaf wire. They are moved onto a copy of their leaf buffer, placed among them and fed from
+# the leaf buffer's own input, so that they keep about the same arrival. The number of copies is
+# returned. Pins behind a clock gate's own output are left as they are.
+proc repair_clock_pin_slew {limit} {
+  set block [ord::get_db_block]
+  set slow {}
+  foreach pin [all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock] || [get_property $pin slew_max] <= $limit} continue
+    dict lappend slow [get_full_name [get_nets -of_objects $pin]] [sta::sta_to_db_pin $pin]
+  }
+  set copies 0
+  dict for {net_name iterms} $slow {
+    set net [sta::sta_to_db_net [get_nets $net_name]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set leaf [$iterm getInst]
+      }
+    }
+    if {![string match BUF* [[$leaf getMaster] getName]]} continue
+    set index 0
+    while {[$block findInst clock_slew_buffer_$index] ne "NULL"} {
+      incr index
+    }
+    set copy [odb::dbInst_create $block [$leaf getMaster] clock_slew_buffer_$index]
+    [$copy findITerm A] connect [[$leaf findITerm A] getNet]
+    set copy_net [odb::dbNet_create $block clock_slew_$index]
+    $copy_net setSigType CLOCK
+    [$copy findITerm Y] connect $copy_net
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $copy_net
+      lassign [[$iterm getInst] getLocation] inst_x inst_y
+      incr x $inst_x
+      incr y $inst_y
+    }
+    $copy setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+    $copy setPlacementStatus PLACED
+    incr copies
+  }
+  return $copies
+}
+
+# The clock gate that drives a clock net through buffers only, or an empty name.
+proc gate_above {net} {
+  set driver ""
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+  }
+  if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} {
+    return [$driver getName]
+  }
+  return ""
+}
+
+# The tree builder balances gated branches coarsely: registers behind some leaf gates arrive far
+# ahead of the latest group of the same clock. Each such gate gets a chain of buffers ahead of its
+# clock pin, until its registers' mean arrival is within the tolerance of the latest group's.
+# Gates that feed other gates are left alone, so that no branch is delayed twice. The number of
+# buffers is returned.
+proc balance_gated_branches {clock tolerance buffer_cell} {
+  set block [ord::get_db_block]
+  set groups {}
+  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock]} continue
+    dict lappend groups [gate_above [[sta::sta_to_db_pin $pin] getNet]] $pin
+  }
+
+  set feeding {}
+  dict for {gate pins} $groups {
+    set inst [$block findInst $gate]
+    if {$inst eq "NULL"} continue
+    set above [gate_above [[$inst findITerm CLK] getNet]]
+    if {$above ne ""} {
+      dict set feeding $above 1
+    }
+  }
+
+  set target 0.0
+  dict for {gate pins} $groups {
+    set target [expr {max($target, [mean_arrival $pins max])}]
+  }
+
+  # Each round adds the whole buffers that fit in each gap, with the delay of a buffer taken from
+  # what the previous round's buffers added.
+  set buffer_delay 35.0
+  set buffers 0
+  for {set round 0} {$round < 3} {incr round} {
+    set added {}
+    dict for {gate pins} $groups {
+      if {$gate eq "" || [dict exists $feeding $gate]} continue
+      set arrival [mean_arrival $pins max]
+      set count [expr {int(($target - $arrival + $tolerance) / $buffer_delay)}]
+      if {$target - $arrival <= $tolerance || $count < 1} continue
+      set inst [$block findInst $gate]
+      set clock_pin [get_pins [$inst getName]/CLK]
+      lassign [$inst getLocation] x y
+      set dbu [$block getDbUnitsPerMicron]
+      for {set link 0} {$link < $count} {incr link} {
+        insert_buffer -buffer_cell $buffer_cell -load_pins $clock_pin \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+          -buffer_name clock_balance_buffer -net_name clock_balance
+      }
+      dict set added $gate [list $count $arrival]
+      incr buffers $count
+    }
+    if {![dict size $added]} break
+    detailed_placement
+    estimate_parasitics -placement
+
+    set total_delay 0.0
+    set total_count 0
+    dict for {gate change} $added {
+      lassign $change count arrival
+      set total_delay [expr {$total_delay + [mean_arrival [dict get $groups $gate] max] - $arrival}]
+      incr total_count $count
+    }
+    set buffer_delay [expr {$total_delay / $total_count}]
+  }
+  return $buffers
+}

@@ -40,6 +40,10 @@ export SETUP_MARGIN ?= 0
 export CLOCK_WIRE_LAYER ?= M5
 export CTS_BUFFERS ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_ROOT_BUFFER ?= BUFx12_ASAP7_75t_L
+# register clock pins at most this slew (ps) at the slow corner, for 60 ps at the typical corner
+export CLOCK_PIN_SLEW ?= 55
+# leaf gate branches are delayed to within this many ps of the latest group of registers
+export CLOCK_BALANCE_TOLERANCE ?= 15
 # RVT chain buffers scale with the corner like the registers' gates, which keeps the fast-corner lead
 export MACRO_CLOCK_LEAD ?= 20 40
 export MACRO_CLOCK_BUFFER ?= BUFx4_ASAP7_75t_R
@@ -54,6 +58,12 @@ export HOLD_MARGIN ?= 5
 export LAYER_ADJUSTMENTS ?= M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2
 export ROUTE_THREADS ?= 8
 export ROUTE_ITERATIONS ?= 64
+# Extracted parasitics left setup 20 to 50 ps short of the global route's estimate, and hold 10 ps.
+# Repair at global route and on the routed database keeps these margins.
+export ROUTE_SETUP_MARGIN ?= 25
+export ROUTE_HOLD_MARGIN ?= 15
+# nets of 55 to 87 loads on the table's bypass compare lost up to 150 ps in routed wire
+export MAX_FANOUT ?= 24
 
 # finishing
 # the filler placer matches each gap's threshold implant, so every flavour in use needs its own

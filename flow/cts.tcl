@@ -37,6 +37,14 @@ read_constraints $::env(SDC_FILE)
 estimate_parasitics -placement
 
 source $::env(FLOW_SCRIPTS)/clock_arrivals.tcl
+set clock_slew_buffers [repair_clock_pin_slew $::env(CLOCK_PIN_SLEW)]
+detailed_placement
+estimate_parasitics -placement
+set balance_buffers 0
+foreach clock [all_clocks] {
+  incr balance_buffers [balance_gated_branches [get_full_name $clock] $::env(CLOCK_BALANCE_TOLERANCE) \
+    $::env(MACRO_CLOCK_BUFFER)]
+}
 source $::env(FLOW_SCRIPTS)/cts_macro_clocks.tcl
 
 # port budgets again, with the macro clock buffers on the tree
@@ -71,6 +79,9 @@ puts $report [format "setup_wns_ps %.1f" [worst_slack -corner slow -max]]
 puts $report [format "setup_tns_ps %.1f" [total_negative_slack -corner slow -max]]
 puts $report [format "hold_wns_ps %.1f" [worst_slack -corner fast -min]]
 puts $report [format "hold_tns_ps %.1f" [total_negative_slack -corner fast -min]]
+puts $report [format "hold_slow_wns_ps %.1f" [worst_slack -corner slow -min]]
 puts $report "hold_buffers $hold_buffers"
+puts $report "clock_slew_buffers $clock_slew_buffers"
+puts $report "balance_buffers $balance_buffers"
 puts $report [clock_summary]
 close $report

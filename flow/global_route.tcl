@@ -16,14 +16,15 @@ global_route -congestion_iterations 100 -congestion_report_file $::env(CONGESTIO
 
 # electrical and timing repair on global-route parasitics
 estimate_parasitics -global_routing
+set_max_fanout $::env(MAX_FANOUT) [current_design]
 repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(CONGESTION_REPORT)
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(CONGESTION_REPORT)
@@ -46,5 +47,6 @@ puts $report [format "setup_wns_ps %.1f" [worst_slack -corner slow -max]]
 puts $report [format "setup_tns_ps %.1f" [total_negative_slack -corner slow -max]]
 puts $report [format "hold_wns_ps %.1f" [worst_slack -corner fast -min]]
 puts $report [format "hold_tns_ps %.1f" [total_negative_slack -corner fast -min]]
+puts $report [format "hold_slow_wns_ps %.1f" [worst_slack -corner slow -min]]
 puts $report [clock_summary]
 close $report

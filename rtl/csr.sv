@@ -254,7 +254,9 @@ module csr
     if (k == 1) begin : g_unresolved
       assign increment = unresolved_q;
     end else begin : g_single
-      assign increment = {1'b0, count_event[k]};
+      // The gate opens only on an event or reset, so the count adds a constant one and the
+      // event register stays off the carry chain.
+      assign increment = 2'd1;
     end
 
     clock_gate u_gate (

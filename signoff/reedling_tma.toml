@@ -38,6 +38,12 @@ modes = ["func"]
 input_pct = [0.0, 30.0]
 output_pct = [0.0, 30.0]
 
+[[allow]]
+what = "unread_input"
+names = ["desc_data[112]", "desc_data[113]", "desc_data[114]", "desc_data[115]", "desc_data[116]", "desc_data[117]",
+  "desc_data[118]", "desc_data[119]", "desc_data[120]", "desc_data[121]", "desc_data[122]", "desc_data[123]"]
+reason = "bits 123 to 112 are reserved and ignored in every packet kind"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_en", "scan_in*", "scan_out*"]
