@@ -212,3 +212,63 @@ proc balance_gated_branches {clock tolerance buffer_cell} {
   }
   return $buffers
 }
+
+# clock pins of the registers that take an input port or drive an output port
+proc port_registers {clock} {
+  set registers {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+      dict set registers [get_full_name $pin] 1
+    }
+  }
+  set found {}
+  set inputs [get_ports -quiet {desc_valid desc_data[*] export_ready scan_in[*]}]
+  foreach pin [get_fanout -from $inputs -flat -endpoints_only] {
+    foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_clock==1"] {
+      if {[dict exists $registers [get_full_name $clock_pin]]} {
+        dict set found [get_full_name $clock_pin] 1
+      }
+    }
+  }
+  foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
+    if {[dict exists $registers [get_full_name $pin]]} {
+      dict set found [get_full_name $pin] 1
+    }
+  }
+  return [list [dict keys $registers] [dict keys $found]]
+}
+
+# Registers on port paths must arrive near the mean of their clock's registers. A late one moves
+# up its branch, onto the input net of the buffer that drives it, until it is within the tolerance
+# or the next driver is no buffer. Only the clock pin's net changes, so no cell moves. Early ones
+# are reported and left. The number of moves is returned.
+proc repair_port_register_skew {clock tolerance} {
+  lassign [port_registers $clock] all_pins port_pins
+  set mean [mean_arrival [get_pins $all_pins] max]
+  set moves 0
+  foreach name $port_pins {
+    set pin [get_pins $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    set offset [expr {[clock_arrival $pin max] - $mean}]
+    if {$offset < -$tolerance} {
+      puts [format "port register %s is early by %.1f ps" $name [expr {-$offset}]]
+    }
+    while {$offset > $tolerance} {
+      set driver ""
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+      set upper [[$driver findITerm A] getNet]
+      puts [format "port register %s moves from %s to %s, %.1f ps late" $name [[$iterm getNet] getName] \
+        [$upper getName] $offset]
+      $iterm disconnect
+      $iterm connect $upper
+      incr moves
+      set offset [expr {[clock_arrival $pin max] - $mean}]
+    }
+  }
+  return $moves
+}

@@ -62,6 +62,9 @@ export ROUTE_ITERATIONS ?= 64
 # Repair at global route and on the routed database keeps these margins.
 export ROUTE_SETUP_MARGIN ?= 25
 export ROUTE_HOLD_MARGIN ?= 15
+# Registers on port paths move up their clock branch until they are within this many ps of the
+# clock's mean arrival, for signoff's bound of 5% of the period.
+export PORT_SKEW_TOLERANCE ?= 30
 # nets of 55 to 87 loads on the table's bypass compare lost up to 150 ps in routed wire
 export MAX_FANOUT ?= 24
 

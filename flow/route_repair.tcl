@@ -21,9 +21,14 @@ read_spef -corner fast $::env(REPAIR_SPEF)
 set setup_before [worst_slack -corner slow -max]
 set hold_before [worst_slack -min]
 
+source $::env(FLOW_SCRIPTS)/clock_arrivals.tcl
+set port_register_moves 0
+foreach clock [all_clocks] {
+  incr port_register_moves [repair_port_register_skew [get_full_name $clock] $::env(PORT_SKEW_TOLERANCE)]
+}
+
 set_max_fanout $::env(MAX_FANOUT) [current_design]
 repair_design
-source $::env(FLOW_SCRIPTS)/clock_arrivals.tcl
 set clock_slew_buffers [repair_clock_pin_slew $::env(CLOCK_PIN_SLEW)]
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100
 set cells_before_hold [llength [[ord::get_db_block] getInsts]]
@@ -56,6 +61,7 @@ puts $report [format "setup_wns_ps_repaired %.1f" $setup_after]
 puts $report [format "hold_wns_ps_repaired %.1f" $hold_after]
 puts $report "hold_buffers $hold_buffers"
 puts $report "clock_slew_buffers $clock_slew_buffers"
+puts $report "port_register_moves $port_register_moves"
 puts $report "router_violations $violations"
 close $report
 if {$violations > 0} {
