@@ -173,11 +173,23 @@ ci: views
 	$(MAKE) check-floorplan
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DB) --out $(CI_DIR)/early
 
+# IR drop sources, one set of points on each bump's own straps, written from the power grid
+SOURCES_CONFIG := signoff/reedling_tma.sources.toml
+
+.PHONY: bump-sources
+bump-sources: $(PDN_DB)
+	$(OPENROAD_PYTHON) flow/bump_sources.py $(PDN_DB) $(SOURCES_CONFIG)
+
 # The whole sign-off: the flow to GDS, signoff's run of every check, and the
-# project's own checks on the final database. It takes hours.
+# project's own checks on the final database. Every part runs, and the target fails
+# if any failed. It takes hours.
 .PHONY: signoff
 signoff: views
 	$(MAKE) gds
-	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) check-floorplan CHECK_DB=$(FINAL_DB)
-	$(MAKE) check-own OWN_DB=$(FINAL_DB) OWN_SPEF=$(FINAL_SPEF)
+	$(MAKE) bump-sources
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --record || status=1; \
+	$(MAKE) check-floorplan CHECK_DB=$(FINAL_DB) || status=1; \
+	$(MAKE) check-own OWN_DB=$(FINAL_DB) OWN_SPEF=$(FINAL_SPEF) || status=1; \
+	$(MAKE) report-clocks || status=1; \
+	exit $$status

@@ -1,4 +1,4 @@
-include = "signoff/reedling_tma.limits.toml"
+include = ["signoff/reedling_tma.limits.toml", "signoff/reedling_tma.sources.toml"]
 design = "design.json"
 
 [files]
