@@ -81,3 +81,24 @@ check-own-faults: views
 	  $(FAULT_DIR)/power_ratios.odb)
 	$(call own_fault,power_ratios,$(PYTHON) checks/power_ratios.py $(FAULT_DIR)/power_ratios.odb \
 	  --netlist $(FAULT_DIR)/power_ratios.v --views $(VIEWS_DIR) --out $(FAULT_DIR)/power_ratios)
+
+# Clock arrivals on the routed database, in one openroad session for each mode and corner
+CLOCK_DB ?= $(FINAL_DB)
+CLOCK_SPEF ?= $(FINAL_SPEF)
+CLOCK_DIR := $(OWN_DIR)/clock_report
+
+.PHONY: report-clocks report-clocks-fault
+
+report-clocks:
+	@mkdir -p $(CLOCK_DIR)
+	@$(PYTHON) checks/clock_report.py $(CLOCK_DB) --spef $(CLOCK_SPEF) --out $(CLOCK_DIR) > $(CLOCK_DIR)/report.log 2>&1; \
+	  status=$$?; cat $(CLOCK_DIR)/report.log; exit $$status
+
+# The damaged parasitics put one port register of clk far behind its clock's mean, and one
+# session at the fast corner, where delays are least, must find it.
+report-clocks-fault:
+	@mkdir -p $(FAULT_DIR)
+	$(call damage,clock_report,FAULT_DB=$(CLOCK_DB) FAULT_SPEF=$(CLOCK_SPEF) FAULT_OUT=$(FAULT_DIR)/clock_report.spef \
+	  $(OPENROAD) -threads 4 -no_init -exit tests/faults/clock_report.tcl)
+	$(call own_fault,clock_report,$(PYTHON) checks/clock_report.py $(CLOCK_DB) --spef $(FAULT_DIR)/clock_report.spef \
+	  --modes func --corners FF --out $(FAULT_DIR)/clock_report,port register .* after the mean)
