@@ -144,10 +144,13 @@ def check_outline():
            f"target {DIE_ASPECT:g} within {100 * DIE_ASPECT_TOLERANCE:g}%")
 
     areas = {"cells": 0.0, "taps": 0.0, "macros": 0.0}
+    filler = 0.0
     for inst in instances:
         master = inst.getMaster()
         area = um(master.getWidth()) * um(master.getHeight())
-        if master.isBlock():
+        if master.getType() == "CORE_SPACER":
+            filler += area
+        elif master.isBlock():
             areas["macros"] += area
         elif master.isEndCap() or master.getName().startswith("TAPCELL"):
             areas["taps"] += area
@@ -158,8 +161,8 @@ def check_outline():
     report("outline.utilization",
            UTILIZATION_PCT - UTILIZATION_BELOW <= utilization <= UTILIZATION_PCT + UTILIZATION_ABOVE,
            f"{utilization:.2f}% of {core_area:.0f} um2 (cells {areas['cells']:.0f}, taps {areas['taps']:.0f}, "
-           f"macros {areas['macros']:.0f} um2), target {UTILIZATION_PCT:g}% +{UTILIZATION_ABOVE:g}/-{UTILIZATION_BELOW:g} "
-           f"points at placement for taps, ties and repair buffers")
+           f"macros {areas['macros']:.0f} um2, filler {filler:.0f} um2 left out), target {UTILIZATION_PCT:g}% "
+           f"+{UTILIZATION_ABOVE:g}/-{UTILIZATION_BELOW:g} points for taps, ties, tree and repair buffers")
 
 
 keepout = None

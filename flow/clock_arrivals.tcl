@@ -80,12 +80,51 @@ proc clock_summary {} {
   return [join $lines "\n"]
 }
 
-# Register clock pins whose slew at the slow corner is over the limit sit at the far end of a
-# long leaf wire. They are moved onto a copy of their leaf buffer, placed among them and fed from
-# the leaf buffer's own input, so that they keep about the same arrival. The number of copies is
-# returned. Pins behind a clock gate's own output are left as they are.
-proc repair_clock_pin_slew {limit} {
+# The buffer that drives a clock pin's net, or an empty name when that is no buffer.
+proc clock_buffer_of {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+      if {[string match BUF* [[$driver getMaster] getName]]} {
+        return $driver
+      }
+    }
+  }
+  return ""
+}
+
+# Moves register clock pins onto a copy of their clock buffer, fed from that buffer's own input and
+# placed among them. The copy drives only these pins, so they arrive earlier than on the shared
+# buffer and with a sharper edge. The copy is returned.
+proc copy_clock_buffer {buffer iterms prefix} {
   set block [ord::get_db_block]
+  set index 0
+  while {[$block findInst ${prefix}_buffer_$index] ne "NULL"} {
+    incr index
+  }
+  set copy [odb::dbInst_create $block [$buffer getMaster] ${prefix}_buffer_$index]
+  [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+  set copy_net [odb::dbNet_create $block ${prefix}_$index]
+  $copy_net setSigType CLOCK
+  [$copy findITerm Y] connect $copy_net
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $copy_net
+    lassign [[$iterm getInst] getLocation] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+  }
+  $copy setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+  $copy setPlacementStatus PLACED
+  return $copy
+}
+
+# Register clock pins whose slew at the slow corner is over the limit sit at the far end of a
+# long leaf wire, and move onto a copy of their leaf buffer. The number of copies is returned.
+# Pins behind a clock gate's own output are left as they are.
+proc repair_clock_pin_slew {limit} {
   set slow {}
   foreach pin [all_registers -clock_pins] {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
@@ -94,33 +133,9 @@ proc repair_clock_pin_slew {limit} {
   }
   set copies 0
   dict for {net_name iterms} $slow {
-    set net [sta::sta_to_db_net [get_nets $net_name]]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set leaf [$iterm getInst]
-      }
-    }
-    if {![string match BUF* [[$leaf getMaster] getName]]} continue
-    set index 0
-    while {[$block findInst clock_slew_buffer_$index] ne "NULL"} {
-      incr index
-    }
-    set copy [odb::dbInst_create $block [$leaf getMaster] clock_slew_buffer_$index]
-    [$copy findITerm A] connect [[$leaf findITerm A] getNet]
-    set copy_net [odb::dbNet_create $block clock_slew_$index]
-    $copy_net setSigType CLOCK
-    [$copy findITerm Y] connect $copy_net
-    set x 0
-    set y 0
-    foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $copy_net
-      lassign [[$iterm getInst] getLocation] inst_x inst_y
-      incr x $inst_x
-      incr y $inst_y
-    }
-    $copy setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
-    $copy setPlacementStatus PLACED
+    set leaf [clock_buffer_of [lindex $iterms 0]]
+    if {$leaf eq ""} continue
+    copy_clock_buffer $leaf $iterms clock_slew
     incr copies
   }
   return $copies
@@ -238,37 +253,26 @@ proc port_registers {clock} {
   return [list [dict keys $registers] [dict keys $found]]
 }
 
-# Registers on port paths must arrive near the mean of their clock's registers. A late one moves
-# up its branch, onto the input net of the buffer that drives it, until it is within the tolerance
-# or the next driver is no buffer. Only the clock pin's net changes, so no cell moves. Early ones
-# are reported and left. The number of moves is returned.
+# Registers on port paths must arrive near the mean of their clock's registers. Each one later
+# than the tolerance moves onto a copy of its clock buffer. Early ones are reported and left. The
+# number of moves is returned.
 proc repair_port_register_skew {clock tolerance} {
   lassign [port_registers $clock] all_pins port_pins
   set mean [mean_arrival [get_pins $all_pins] max]
   set moves 0
   foreach name $port_pins {
     set pin [get_pins $name]
-    set iterm [sta::sta_to_db_pin $pin]
     set offset [expr {[clock_arrival $pin max] - $mean}]
     if {$offset < -$tolerance} {
       puts [format "port register %s is early by %.1f ps" $name [expr {-$offset}]]
     }
-    while {$offset > $tolerance} {
-      set driver ""
-      foreach other [[$iterm getNet] getITerms] {
-        if {[$other isOutputSignal]} {
-          set driver [$other getInst]
-        }
-      }
-      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
-      set upper [[$driver findITerm A] getNet]
-      puts [format "port register %s moves from %s to %s, %.1f ps late" $name [[$iterm getNet] getName] \
-        [$upper getName] $offset]
-      $iterm disconnect
-      $iterm connect $upper
-      incr moves
-      set offset [expr {[clock_arrival $pin max] - $mean}]
-    }
+    if {$offset <= $tolerance} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set buffer [clock_buffer_of $iterm]
+    if {$buffer eq ""} continue
+    set copy [copy_clock_buffer $buffer [list $iterm] clock_skew]
+    puts [format "port register %s moves onto %s, %.1f ps late" $name [$copy getName] $offset]
+    incr moves
   }
   return $moves
 }

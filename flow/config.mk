@@ -65,6 +65,9 @@ export ROUTE_HOLD_MARGIN ?= 15
 # Registers on port paths move up their clock branch until they are within this many ps of the
 # clock's mean arrival, for signoff's bound of 5% of the period.
 export PORT_SKEW_TOLERANCE ?= 30
+# Endpoints that setup repair leaves under this slack (ps) get useful skew at their launching
+# register. Rerouting took the worst endpoint of the earlier pass 4.6 ps below the repaired figure.
+export USEFUL_SKEW_SLACK ?= 10
 # nets of 55 to 87 loads on the table's bypass compare lost up to 150 ps in routed wire
 export MAX_FANOUT ?= 24
 

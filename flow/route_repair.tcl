@@ -31,6 +31,66 @@ set_max_fanout $::env(MAX_FANOUT) [current_design]
 repair_design
 set clock_slew_buffers [repair_clock_pin_slew $::env(CLOCK_PIN_SLEW)]
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100
+
+# Endpoints that repair left within USEFUL_SKEW_SLACK get useful skew. The launching register's
+# clock pin moves onto a copy of its clock buffer when its own inputs keep the gain plus the setup
+# margin. Hold paths from it are left to the hold repair that follows. Port registers stay where
+# they are, since their skew is bounded.
+set port_pins {}
+foreach clock [all_clocks] {
+  foreach pin [lindex [port_registers [get_full_name $clock]] 1] {
+    dict set port_pins $pin 1
+  }
+}
+
+# Path ends do not outlive a change to the netlist, so the short paths are listed first.
+set short_paths {}
+foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 100 -endpoint_path_count 1 \
+    -slack_max $::env(USEFUL_SKEW_SLACK) -sort_by_slack] {
+  lappend short_paths [list [get_full_name [get_property $path_end startpoint]] \
+    [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
+}
+
+proc path_slack {args} {
+  set path_ends [find_timing_paths {*}$args -group_path_count 1]
+  if {![llength $path_ends]} {
+    return 1e9
+  }
+  return [get_property [lindex $path_ends 0] slack]
+}
+
+set skew_moves 0
+set skewed {}
+foreach short_path $short_paths {
+  lassign $short_path start end slack
+  set launch [get_cells -of_objects [get_pins -quiet $start]]
+  set clock_pin [get_pins -quiet -of_objects $launch -filter "is_clock==1"]
+  if {[llength $clock_pin] != 1} continue
+  set name [get_full_name $clock_pin]
+  if {[dict exists $skewed $name] || [dict exists $port_pins $name]} continue
+  dict set skewed $name 1
+
+  set iterm [sta::sta_to_db_pin $clock_pin]
+  set buffer [clock_buffer_of $iterm]
+  if {$buffer eq ""} continue
+  set gain [expr {[clock_arrival $clock_pin max] - [clock_arrival [get_pins [$buffer getName]/A] max]}]
+  set input_slack [path_slack -path_delay max -corner slow \
+    -to [get_pins -of_objects $launch -filter "direction==input&&is_clock==0"]]
+  if {$input_slack < $gain + $::env(ROUTE_SETUP_MARGIN)} {
+    puts [format "useful skew: %s stays, up to %.1f ps earlier would leave %.1f ps of setup into it" $name \
+      $gain [expr {$input_slack - $gain}]]
+    continue
+  }
+  set copy [copy_clock_buffer $buffer [list $iterm] clock_skew]
+  puts [format "useful skew: %s moves onto %s, up to %.1f ps earlier, for %s at %.1f ps" $name [$copy getName] \
+    $gain $end $slack]
+  incr skew_moves
+}
+if {$skew_moves} {
+  detailed_placement
+  repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100
+}
+
 set cells_before_hold [llength [[ord::get_db_block] getInsts]]
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
 set hold_buffers [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before_hold}]
@@ -62,6 +122,7 @@ puts $report [format "hold_wns_ps_repaired %.1f" $hold_after]
 puts $report "hold_buffers $hold_buffers"
 puts $report "clock_slew_buffers $clock_slew_buffers"
 puts $report "port_register_moves $port_register_moves"
+puts $report "useful_skew_moves $skew_moves"
 puts $report "router_violations $violations"
 close $report
 if {$violations > 0} {

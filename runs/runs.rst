@@ -68,3 +68,13 @@ area with taps.
      - 0 (router)
      - 29,292 before the tree
      - First detailed route
+   * - 6
+     - 547f1a8 RTL, fe13318 flow
+     - GDS, whole sign-off
+     - -38.6 (signoff, func)
+     - -129.0
+     - met (signoff)
+     - 0
+     - 0 (router, signoff DRC)
+     - 34,532
+     - First route repair and GDS
