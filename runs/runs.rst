@@ -2,8 +2,9 @@ Runs
 ====
 
 Each row is one flow run that decided something. Timing is at SS for setup and
-FF for hold, with ideal clocks before the tree. Area is the placed standard-cell
-area with taps.
+FF for hold, with ideal clocks before the tree. It is the flow SDC's up to the
+detailed route, and signoff's in the func and shift modes where the row says
+so. Cells counts the placed standard cells without taps and filler.
 
 .. list-table::
    :header-rows: 1
@@ -78,3 +79,23 @@ area with taps.
      - 0 (router, signoff DRC)
      - 34,532
      - First route repair and GDS
+   * - 7
+     - 742a2e5
+     - GDS, whole sign-off
+     - -4.2 (signoff, func)
+     - -4.2
+     - +2.7 (signoff)
+     - 0
+     - 0 (router, signoff DRC)
+     - 35,173
+     - Clock pin moves on the routed database
+   * - 8
+     - 05b322f
+     - GDS, whole sign-off
+     - -3.2 (signoff, func)
+     - -3.2
+     - +1.6 (signoff)
+     - 0
+     - 0 (router, signoff DRC)
+     - 35,239
+     - Clock pin moves on the routed database
