@@ -156,14 +156,56 @@ corner is at 35% of the die width and 40% of its height (``KEEPOUT``).
      - Supply straps on M5 to M8 and the vias between them, and signal
        routing on M5 to M7 where the router puts it
 
-The LEF abstract that ``make views`` writes obstructs every layer that the block
-uses over the whole block, except M1 to M4 over the window, which it leaves
-open. The chip may therefore place the monitor's cells in the window and route
-on M1 to M4 inside it, and must not use M5 or above there. The abstract gives no
-route between the window and the rest of the chip, because M1 to M4 are
-obstructed all around it and M5 to M9 over the whole block. The block has no
-pins for the monitor's signals, so connecting the monitor needs a change to the
-block.
+The LEF abstract that ``make views`` writes gives the chip a way down to the
+window. M1 to M4 are open over the window and obstructed all around it. M5, M6
+and M7 are obstructed over the whole block except the window, where only the
+block's own straps, vias and signal wires are obstructed, each grown by the
+layer's minimum spacing. M8 and M9 carry only the block's supply straps, and
+there the straps and their vias are obstructed as drawn over the whole block.
+
+The chip may therefore place the monitor's cells in the window and route on M1
+to M4 inside it. It reaches the window from above, on M8 and M9 between the
+block's straps and then down through the gaps that M5, M6 and M7 leave over the
+window, keeping each layer's spacing to every obstruction. The block has no pins
+for the monitor's signals, so each of them is routed by the chip.
+
+.. list-table:: Free area in the abstract (the views of run 20)
+   :header-rows: 1
+   :widths: 20 40 20 20
+
+   * - Layers
+     - Obstructed
+     - Free over the window
+     - Free over the block
+   * - M1 to M4
+     - Everywhere but the window
+     - All
+     -
+   * - M5
+     - Everywhere but the window, and the block's shapes in it
+     - 81.5%
+     -
+   * - M6
+     - Everywhere but the window, and the block's shapes in it
+     - 81.0%
+     -
+   * - M7
+     - Everywhere but the window, and the block's shapes in it
+     - 92.3%
+     -
+   * - M8
+     - The block's straps and vias
+     - 67.9%
+     - 68.3%
+   * - M9
+     - The block's straps and vias
+     - 100%
+     - 86.3%
+
+The shares of M5 to M9 are those that the read-back of ``make views`` reports
+for the abstract. The read-back fails if an obstruction on M1 to M4 lies inside
+the window, if the window has no free area on M5, M6 or M7, if M8 or M9 has no
+gap, or if M5, M6 or M7 is open anywhere outside the window.
 
 Supply
 ------
@@ -468,12 +510,14 @@ Views and corners
      - The final GDS. Both macro types are empty cells.
    * - Abstract
      - ``reedling_tma.lef``
-     - Signal pins, the supply pins on M9 under the bump pads, and
-       obstructions on every used layer with M1 to M4 open over the keep-out
+     - Signal pins, the supply pins on M9 under the bump pads, obstructions
+       up to M7 that leave the monitor keep-out open, and the supply straps
+       as obstructions on M8 and M9 (see `Monitor keep-out`_)
    * - Timing models
      - ``reedling_tma.SS.lib``, ``reedling_tma.TT.lib``, ``reedling_tma.FF.lib``
-     - Models of the func mode at each corner, with ``VDD`` and ``VSS`` as
-       supply pins
+     - Models of the func mode at each corner, each written in a session of
+       its own from the func constraints without ``set_driving_cell``, with
+       ``VDD`` and ``VSS`` as supply pins
    * - Netlist
      - ``reedling_tma.v``
      - The final netlist
@@ -490,12 +534,12 @@ Views and corners
 The models' arcs start at the clock pin and include the insertion delay,
 whereas the constraints count from the mean register arrival.
 
-The models are written from the func constraints as signed off, which drive
-every input, ``clk`` and ``host_clk`` included, with ``BUFx2_ASAP7_75t_R``.
-Each arc that starts at a clock pin therefore carries that driver's delay into
-the clock port's load. The chip's own clock driver replaces it, so a chip-level
-hold check on a model reads that driver's delay too early. The views were not
-written again without the drivers.
+The func constraints as signed off drive every input, ``clk`` and ``host_clk``
+included, with ``BUFx2_ASAP7_75t_R``. The models are written from a copy of
+them without that driver, in a session of their own for each corner, because
+the chip's own drivers replace it. With the driver, each arc from a clock pin
+carried its delay, and on run 20's database the FF model read clock to output
+about 7 ps and hold about 5 ps later than without it.
 
 .. list-table:: Corners
    :header-rows: 1
@@ -596,6 +640,7 @@ The following were not run or not checked.
   the gate area or diffusion behind the block's pins.
 - The GDS holds the macros as empty cells, because the kit has no macro layout.
   Chip-level DRC and LVS see no geometry inside them.
-- The abstract gives no route to the monitor keep-out (see `Monitor keep-out`_).
+- No chip-level route to the monitor keep-out has been tried through the
+  abstract (see `Monitor keep-out`_).
 - The insertion delay and power tables come from run 20, not from a release
   run.

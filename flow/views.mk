@@ -44,12 +44,18 @@ $(HANDOFF).spef: $(VIEWS_OUT)/views.md5
 	$(call run,7_2_parasitics,env VIEWS_SPEF=$@ $(OPENROAD_RUN) flow/views_parasitics.tcl)
 
 # one session for each mode and corner, as sign-off times them
-$(HANDOFF).func.%.sdc $(HANDOFF).%.lib: $(HANDOFF).spef
+$(HANDOFF).func.%.sdc: $(HANDOFF).spef
 	$(call run,7_3_func_$*,env VIEWS_MODE=func VIEWS_CORNER=$* VIEWS_SDC=constraints/func.sdc VIEWS_SPEF=$< \
 	  $(OPENROAD_RUN) flow/views.tcl)
 
 $(HANDOFF).shift.%.sdc: $(HANDOFF).spef
 	$(call run,7_3_shift_$*,env VIEWS_MODE=shift VIEWS_CORNER=$* VIEWS_SDC=constraints/shift.sdc VIEWS_SPEF=$< \
+	  $(OPENROAD_RUN) flow/views.tcl)
+
+# The models come from sessions of their own, one for each corner, on the func constraints
+# without the input drivers.
+$(HANDOFF).%.lib: $(HANDOFF).spef
+	$(call run,7_3_model_$*,env VIEWS_MODE=model VIEWS_CORNER=$* VIEWS_SDC=constraints/func.sdc VIEWS_SPEF=$< \
 	  $(OPENROAD_RUN) flow/views.tcl)
 
 # read-back, each view in the tool that consumes it

@@ -9,10 +9,25 @@ source $::env(FLOW_SCRIPTS)/views_libraries.tcl
 read_spef $::env(VIEWS_SPEF)
 set ::clock_tree_built 1
 source flow/read_constraints.tcl
-read_constraints $::env(VIEWS_SDC)
 
-write_sdc -no_timestamp -digits 6 $::env(VIEWS_OUT)/reedling_tma.$mode.$corner.sdc
-if {$mode eq "func"} {
+# The model session reads the func constraints without set_driving_cell. With the driver, every
+# arc from a port, the clock ports' included, carries that cell's delay, which the chip's own
+# driver then adds a second time.
+if {$mode eq "model"} {
+  set stream [open $::env(VIEWS_SDC)]
+  set text [string map [list "\\\n" " "] [read $stream]]
+  close $stream
+  set drivers [regsub -all -line {^\s*set_driving_cell\s.*$} $text {} text]
+  if {[string first set_driving_cell $text] >= 0} {
+    error "$::env(VIEWS_SDC) has a set_driving_cell that is not a line of its own"
+  }
+  set constraints $::env(VIEWS_OUT)/model.$corner.sdc
+  set stream [open $constraints w]
+  puts -nonewline $stream $text
+  close $stream
+  puts "views model $corner: $drivers set_driving_cell commands left out of $::env(VIEWS_SDC)"
+  read_constraints $constraints
+
   set model $::env(VIEWS_OUT)/reedling_tma.$corner.lib
   write_timing_model -library_name reedling_tma_$corner -cell_name reedling_tma $model
 
@@ -36,6 +51,9 @@ if {$mode eq "func"} {
   set stream [open $model w]
   puts -nonewline $stream $text
   close $stream
+} else {
+  read_constraints $::env(VIEWS_SDC)
+  write_sdc -no_timestamp -digits 6 $::env(VIEWS_OUT)/reedling_tma.$mode.$corner.sdc
 }
 
 puts [format "views %s %s setup_wns_ps %.1f hold_wns_ps %.1f" $mode $corner [worst_slack -max] [worst_slack -min]]

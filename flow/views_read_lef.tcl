@@ -68,8 +68,50 @@ foreach box [$master getObstructions] {
   }
 }
 
+# Share of a region that the abstract leaves free on one layer.
+proc free_share {master layer x0 y0 x1 y1} {
+  set region [odb::newSetFromRect $x0 $y0 $x1 $y1]
+  set boxes {}
+  foreach box [$master getObstructions] {
+    if {[[$box getTechLayer] getName] eq $layer} {
+      lappend boxes [odb::newSetFromRect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set covered 0.0
+  foreach rectangle [odb::getRectangles [odb::andSet [odb::orSets $boxes] $region]] {
+    set covered [expr {$covered + [$rectangle area]}]
+  }
+  return [expr {1.0 - $covered / (double($x1 - $x0) * ($y1 - $y0))}]
+}
+
+# The chip reaches the monitor on M8 and M9 between the straps and down through the gaps of M5
+# to M7 over the keep-out. Around the keep-out, M5 to M7 stay closed.
+set width [$master getWidth]
+set height [$master getHeight]
+set block_area [expr {double($width) * $height}]
+set keepout_area [expr {double($x1 - $x0) * ($y1 - $y0)}]
+foreach layer {M5 M6 M7 M8 M9} {
+  set keepout_free [free_share $master $layer $x0 $y0 $x1 $y1]
+  set block_free [free_share $master $layer 0 0 $width $height]
+  if {$layer in {M5 M6 M7}} {
+    puts [format "views lef %s: %.1f%% of the keep-out free" $layer [expr {100 * $keepout_free}]]
+    if {$keepout_free <= 0} {
+      lappend errors "$layer has no free area over the keep-out"
+    }
+    if {abs($block_free * $block_area - $keepout_free * $keepout_area) >= 1} {
+      lappend errors "$layer is not obstructed all around the keep-out"
+    }
+  } else {
+    puts [format "views lef %s: %.1f%% of the block free, %.1f%% of the keep-out free" $layer \
+      [expr {100 * $block_free}] [expr {100 * $keepout_free}]]
+    if {$block_free <= 0} {
+      lappend errors "$layer has no gap between its obstructions"
+    }
+  }
+}
+
 puts [format "views lef: %.3f by %.3f um, %d pins for %d signal ports, %d instances linked" \
-  [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}] \
+  [expr {double($width) / $dbu}] [expr {double($height) / $dbu}] \
   [llength [$master getMTerms]] $ports [llength [$block getInsts]]]
 foreach error $errors {
   puts "views lef error: $error"
