@@ -215,7 +215,23 @@ or flow run that covers it. Bench runs are named by their plusargs.
        a late use of read data into X and the bench cannot see it.
      - minor
      - No unit uses read data later than the cycle after its read, which the
-       specification now states. The bench is to set a model's read data to X
-       at each edge of the domain clock at which the macro clock did not rise.
-     - Open. The bench does not yet do so, and no mutant that takes the
-       walker's entry a cycle late has been run.
+       specification now states. In the Verilator bench each memory model
+       replaces its read data with a poison word at the fall of the domain
+       clock after every rise without a read. The domain clock is ``clk`` for
+       the SRAMs and ``host_clk`` for the read side of the register files. The
+       word is drawn from the run's seed and the instance, so a run repeats.
+       The power workloads ``test=full``, ``test=quarter`` and ``test=idle``
+       keep the held data, as the macros do, so that their activity is the
+       silicon's. The poison is compiled only into the project's bench
+       (``READ_POISON``), since sign-off and the Icarus checks elaborate the
+       models with no bench above them.
+     - Every bench run passes with the poison. A trie configuration read that
+       takes its word from the macro in the read stage passes every run on
+       the models without the poison, and with it fails ``test=reset_core``,
+       ``test=reset_both``, ``test=read_stall``, ``test=trie`` and
+       ``test=memory`` with it. An export spare word taken again from the
+       queue banks passes every run without the poison, and with it fails
+       ``test=reset_both``, ``test=drain_race``, ``test=full_table``,
+       ``test=read_stall`` and ``test=overflow`` with it. A late base in the
+       lookup path fails every run on either model, because the two tokens of
+       a traffic packet read each level in consecutive cycles.

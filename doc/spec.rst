@@ -385,7 +385,10 @@ A clock edge without a read makes the read data undefined, and a write to
 ``fakeram_256x128`` also leaves its read data undefined. A macro whose clock
 gate is closed sees no edge and keeps its last read data, as the macro itself
 does. No unit uses read data later than the cycle after its read, so the design
-depends on neither behaviour.
+depends on neither behaviour. In the Verilator bench the models therefore
+replace held read data with a poison word at the fall of the domain clock after
+each rise without a read, except in the power workloads, which keep it as the
+macros do.
 
 Clock gating
 ------------

@@ -21,7 +21,7 @@ bench-build: $(BENCH_BINARY)
 $(BENCH_BINARY): $(BENCH_RTL) $(BENCH_SOURCES)
 	@test -n "$(FLOW_HOME)" || { echo "FLOW_HOME is not set"; exit 1; }
 	@mkdir -p $(BENCH_DIR)
-	verilator --binary --timing --build-jobs 4 --timescale 1ns/1ps \
+	verilator --binary --timing --build-jobs 4 --timescale 1ns/1ps +define+READ_POISON \
 	  -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-ZERODLY \
 	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj -o V$(BENCH_TOP) \
 	  $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_CELLS) > $(BENCH_DIR)/build.log 2>&1 \
