@@ -957,3 +957,15 @@ which goes to the count stage and the table compare, and a register-to-macro
 path gives it up. The last buffer of each chain is a strong one
 (``BUFx12f_ASAP7_75t_R``) beside the macro pin, because a clock gate cell cannot
 drive the pin's 25 fF within the clock pin slew limit.
+
+The tree stage hangs each chain on estimated wires. Detailed routing makes the
+registers' long branches slower than estimated by amounts that differ from pin
+to pin, and in run 20 this moved the leads by up to 40 ps. Route repair
+therefore measures every lead on the extracted layout, fits the chain model of
+a delay per stage and a delay per micron to the extracted chains, and hangs a
+chain again from the tap and length that the model places nearest the middle of
+the window at both corners. It does so for a pin more than
+``MACRO_CLOCK_REHANG_TOLERANCE`` (5 ps) from the middle when the new chain is
+predicted nearer, and for a pin inside the window only when the gain exceeds
+that tolerance. The timing ECO then sets each chain buffer's threshold flavour
+as its last pass, once no other pass moves the registers.

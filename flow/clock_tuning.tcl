@@ -37,9 +37,10 @@ proc lead_error {pin registers lead} {
 }
 
 # Each link of the buffer chain that feeds a macro clock pin takes, in two sweeps, the flavour
-# that brings the pin nearest its planned lead at both corners. The tree's shared buffers above
-# the chain are left alone. Returns the links changed and the error left.
-proc tune_macro_clock_chain {macro pin_name lead} {
+# that brings the pin nearest its planned lead at both corners, while the worst setup and hold
+# slack stay at their margins or no worse than before. The tree's shared buffers above the chain
+# are left alone. Returns the links changed and the error left.
+proc tune_macro_clock_chain {macro pin_name lead setup_margin hold_margin} {
   set iterm [[[ord::get_db_block] findInst $macro] findITerm $pin_name]
   set pin [get_pins $macro/$pin_name]
   set registers [macro_registers $macro [clock_of_pin $pin]]
@@ -49,10 +50,12 @@ proc tune_macro_clock_chain {macro pin_name lead} {
     foreach name $chain {
       set best [master_of $name]
       set best_error [lead_error $pin $registers $lead]
+      set setup_floor [expr {min([worst_slack -max], $setup_margin)}]
+      set hold_floor [expr {min([worst_slack -min], $hold_margin)}]
       foreach vt {R L SL} {
         replace_cell $name [flavour_of $best $vt]
         set error [lead_error $pin $registers $lead]
-        if {$error < $best_error} {
+        if {$error < $best_error && [worst_slack -max] >= $setup_floor && [worst_slack -min] >= $hold_floor} {
           set best [master_of $name]
           set best_error $error
         }

@@ -82,6 +82,10 @@ export MAX_FANOUT ?= 24
 # reroute added up to 10% after its own repair. Design repair keeps these margins in percent.
 export ROUTE_SLEW_MARGIN ?= 15
 export ROUTE_CAP_MARGIN ?= 10
+# Leads grew by up to 40 ps from the tree stage to the extracted route (run 20). Route repair hangs
+# a chain again when its pin has left the window, aiming within this many ps of the middle, and
+# leaves the rest of the window to the reroute and the timing ECO.
+export MACRO_CLOCK_REHANG_TOLERANCE ?= 5
 
 # Timing ECO on the routed database, by threshold flavour only. Signoff read setup 2.8 ps under
 # the stage's margin in run 15, and the aims are 10 ps of setup and 5 ps of hold at signoff. Pins

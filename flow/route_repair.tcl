@@ -91,6 +91,80 @@ if {$skew_moves} {
   repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100
 }
 
+# Macro clock chains are hung again where the extracted tree has moved their pin more than
+# MACRO_CLOCK_REHANG_TOLERANCE from the middle of its window. The chain model is fitted to the
+# extracted chains, so that each new chain is chosen on extracted tap arrivals alone, and the
+# reroute below gives it its wires. A pin inside the window keeps its chain unless the new one is
+# predicted nearer by more than the tolerance, since the model's error is of that order. The
+# hold repair that follows sees the new chains, though not yet their wires.
+source $::env(FLOW_SCRIPTS)/macro_chains.tcl
+set block [ord::get_db_block]
+lassign $::env(MACRO_CLOCK_LEAD) lead_min lead_max
+set lead [expr {($lead_min + $lead_max) / 2.0}]
+
+set clock_roots {}
+foreach clock [all_clocks] {
+  set port [get_full_name [lindex [get_property $clock sources] 0]]
+  dict set clock_roots [get_full_name $clock] [[$block findBTerm $port] getNet]
+}
+
+set misplaced {}
+foreach macro_pin [macro_clock_pins] {
+  lassign $macro_pin macro pin_name
+  set iterm [[$block findInst $macro] findITerm $pin_name]
+  set pin [get_pins $macro/$pin_name]
+  set clock [clock_of_pin $pin]
+  lassign [chain_of $iterm] index length gate
+  set head [expr {$gate eq "" ? "macro_clock_buffer_${index}_0/A" : "$gate/CLK"}]
+  set tap_driver [[clock_buffer_of [sta::sta_to_db_pin [get_pins $head]]] getName]
+  set tap [list NULL {*}[[$block findInst $tap_driver] getLocation]]
+  set target {}
+  set error 0.0
+  foreach side {max min} {
+    set arrival [clock_arrival $pin $side]
+    learn_chain $side [expr {$length + ($gate ne "")}] [tap_distance $tap $iterm] \
+      [expr {$arrival - [clock_arrival [get_pins $tap_driver/Y] $side]}]
+    dict set target $side [expr {[mean_arrival [macro_registers $macro $clock] $side] - $lead}]
+    set error [expr {max($error, abs($arrival - [dict get $target $side]))}]
+  }
+  if {$error > $::env(MACRO_CLOCK_REHANG_TOLERANCE)} {
+    lappend misplaced [list $iterm $pin [dict get $clock_roots $clock] $target $index $length $gate $error]
+  }
+}
+puts "chain model on the extracted chains: $chain_fit"
+foreach side {max min} {
+  set squares 0.0
+  foreach sample [dict get $chain_samples $side] {
+    lassign $sample stages distance delay
+    set squares [expr {$squares + ([chain_delay $side $stages $distance] - $delay) ** 2}]
+  }
+  puts [format "chain model %s: %.1f ps rms over %d chains" $side \
+    [expr {sqrt($squares / [llength [dict get $chain_samples $side]])}] [llength [dict get $chain_samples $side]]]
+}
+
+set chains_rehung 0
+foreach entry $misplaced {
+  lassign $entry iterm pin root target index length gate error
+  lassign [choose_chain [nearby_taps $root $iterm] $iterm $target [expr {$gate ne ""}] {}] choice predicted
+  lassign $choice tap new_length
+  set inside [expr {$error <= $lead_max - $lead}]
+  if {$predicted >= $error || ($inside && $predicted > $error - $::env(MACRO_CLOCK_REHANG_TOLERANCE))} {
+    puts [format "macro clock %s stays %.1f ps from its lead, the best new chain %.1f ps" [get_full_name $pin] \
+      $error $predicted]
+    continue
+  }
+  set chain_gate($index) $gate
+  remove_chain $index $length $iterm
+  build_chain $index $tap $new_length $iterm
+  puts [format "macro clock %s hung again from %s through %d buffers, from %.1f to %.1f ps off its lead" \
+    [get_full_name $pin] [[lindex $tap 0] getName] $new_length $error $predicted]
+  incr chains_rehung
+}
+if {$chains_rehung} {
+  detailed_placement
+  puts "idle clock buffers removed [remove_idle_buffers]"
+}
+
 set cells_before_hold [llength [[ord::get_db_block] getInsts]]
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
 set hold_buffers [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before_hold}]
@@ -123,6 +197,7 @@ puts $report "hold_buffers $hold_buffers"
 puts $report "clock_slew_buffers $clock_slew_buffers"
 puts $report "port_register_moves $port_register_moves"
 puts $report "useful_skew_moves $skew_moves"
+puts $report "macro_chains_rehung $chains_rehung"
 puts $report "router_violations $violations"
 close $report
 if {$violations > 0} {

@@ -41,17 +41,6 @@ set figures [eco_figures before]
 puts [join $figures "\n"]
 set footprints [instance_footprints]
 
-# macro clock chains
-lassign $::env(MACRO_CLOCK_LEAD) lead_min lead_max
-set lead [expr {($lead_min + $lead_max) / 2.0}]
-set macro_links 0
-foreach macro_pin [macro_clock_pins] {
-  lassign [tune_macro_clock_chain {*}$macro_pin $lead] count error
-  puts [format "macro clock %s: %d links changed, %.1f ps from a %.0f ps lead" [join $macro_pin /] $count \
-    $error $lead]
-  incr macro_links $count
-}
-
 # port registers
 set port_buffers 0
 foreach clock [all_clocks] {
@@ -76,6 +65,18 @@ fresh_timing
 set hold_cells [swap_path_flavours min $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN) {L R}]
 fresh_timing
 set hold_clock_buffers [settle_hold_by_clock_flavours $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN)]
+
+# Macro clock chains come last, since every pass above may move their registers' mean arrival.
+fresh_timing
+lassign $::env(MACRO_CLOCK_LEAD) lead_min lead_max
+set lead [expr {($lead_min + $lead_max) / 2.0}]
+set macro_links 0
+foreach macro_pin [macro_clock_pins] {
+  lassign [tune_macro_clock_chain {*}$macro_pin $lead $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)] count error
+  puts [format "macro clock %s: %d links changed, %.1f ps from a %.0f ps lead" [join $macro_pin /] $count \
+    $error $lead]
+  incr macro_links $count
+}
 
 # no cell added, removed or given another layout
 if {[instance_footprints] ne $footprints} {
