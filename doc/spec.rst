@@ -950,9 +950,7 @@ chain has up to eight buffers. No delay chain runs across the block. The macros
 need 50 ps of hold on every input, and the lead takes 20 to 40 ps off it, so a
 register-to-macro path must cover only 18 to 38 ps with the hold uncertainty,
 which a flop and its wire give without hold buffers. Hold is tightest at FF,
-where the flops and wires are fastest. The chain's buffers are RVT, like the
-registers' path through their gates, so its delay scales with the corner as
-theirs does and the lead holds at FF. A macro-to-register path gains the lead,
+where the flops and wires are fastest. A macro-to-register path gains the lead,
 which goes to the count stage and the table compare, and a register-to-macro
 path gives it up. The last buffer of each chain is a strong one
 (``BUFx12f_ASAP7_75t_R``) beside the macro pin, because a clock gate cell cannot
@@ -961,11 +959,16 @@ drive the pin's 25 fF within the clock pin slew limit.
 The tree stage hangs each chain on estimated wires. Detailed routing makes the
 registers' long branches slower than estimated by amounts that differ from pin
 to pin, and in run 20 this moved the leads by up to 40 ps. Route repair
-therefore measures every lead on the extracted layout, fits the chain model of
-a delay per stage and a delay per micron to the extracted chains, and hangs a
-chain again from the tap and length that the model places nearest the middle of
-the window at both corners. It does so for a pin more than
-``MACRO_CLOCK_REHANG_TOLERANCE`` (5 ps) from the middle when the new chain is
-predicted nearer, and for a pin inside the window only when the gain exceeds
-that tolerance. The timing ECO then sets each chain buffer's threshold flavour
-as its last pass, once no other pass moves the registers.
+therefore turns every chain buffer from RVT to LVT, measures every lead on the
+extracted layout, fits the chain model of a delay per stage and a delay per
+micron to the extracted chains, and measures the mean step of one chain buffer
+from LVT to RVT and to SLVT at both corners. In LVT the ECO can move a buffer
+either way, and since a flavour step is about 3.6 times slower at SS than at
+FF, where a stage is about 2.2 times, flavours and stages together can set the
+lead at both corners. A lead counts as the error left after the best number of
+buffers moved to RVT or to SLVT. Route repair hangs a chain again from the tap
+and length with the least such error when its pin's error exceeds
+``MACRO_CLOCK_REHANG_TOLERANCE`` (5 ps) and the new chain is predicted nearer,
+or, for a pin inside the window, nearer by more than that tolerance. The timing
+ECO then sets each chain buffer's flavour as its last pass, once no other pass
+moves the registers.

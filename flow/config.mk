@@ -49,7 +49,8 @@ export CLOCK_GATE_CELL ?= ICGx3_ASAP7_75t_R
 export CLOCK_PIN_SLEW ?= 55
 # leaf gate branches are delayed to within this many ps of the latest group of registers
 export CLOCK_BALANCE_TOLERANCE ?= 15
-# RVT chain buffers scale with the corner like the registers' gates, which keeps the fast-corner lead
+# The tree stage hangs the chains in RVT. Route repair turns them to LVT on the extracted layout,
+# from where the timing ECO moves each buffer towards RVT or SLVT.
 export MACRO_CLOCK_LEAD ?= 20 40
 export MACRO_CLOCK_BUFFER ?= BUFx4_ASAP7_75t_R
 export MACRO_CLOCK_DRIVER ?= BUFx12f_ASAP7_75t_R

@@ -112,6 +112,21 @@ proc nearby_taps {root iterm} {
   return $taps
 }
 
+# Delay steps of one chain buffer from the L flavour to R and to SL, as {R {max min} SL {max min}}.
+# When set, a chain is judged by the error left after the best number of buffers in R or in SL,
+# which the timing ECO then chooses. It is empty while the tree is built.
+set flavour_steps {}
+
+proc flavour_shifts {length} {
+  set shifts {{0.0 0.0}}
+  dict for {vt step} $::flavour_steps {
+    for {set count 1} {$count <= $length} {incr count} {
+      lappend shifts [lmap delay $step {expr {$count * $delay}}]
+    }
+  }
+  return $shifts
+}
+
 # The tap and length whose predicted arrival lies nearest the target at both corners, among
 # those not yet tried, as {{tap length} error}. A gate at the head counts as one more stage.
 proc choose_chain {taps iterm target gated tried} {
@@ -121,14 +136,16 @@ proc choose_chain {taps iterm target gated tried} {
     set distance [tap_distance $tap $iterm]
     for {set length 1} {$length <= $::env(MACRO_CLOCK_CHAIN)} {incr length} {
       if {[dict exists $tried [[lindex $tap 0] getName],$length]} continue
-      set error 0.0
-      foreach side {max min} arrival [lrange $tap 3 4] {
-        set predicted [expr {$arrival + [chain_delay $side [expr {$length + $gated}] $distance]}]
-        set error [expr {max($error, abs($predicted - [dict get $target $side]))}]
-      }
-      if {$error < $choice_error} {
-        set choice [list $tap $length]
-        set choice_error $error
+      foreach shift [flavour_shifts $length] {
+        set error 0.0
+        foreach side {max min} arrival [lrange $tap 3 4] delay $shift {
+          set predicted [expr {$arrival + [chain_delay $side [expr {$length + $gated}] $distance] + $delay}]
+          set error [expr {max($error, abs($predicted - [dict get $target $side]))}]
+        }
+        if {$error < $choice_error} {
+          set choice [list $tap $length]
+          set choice_error $error
+        }
       }
     }
   }

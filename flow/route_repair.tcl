@@ -102,6 +102,33 @@ set block [ord::get_db_block]
 lassign $::env(MACRO_CLOCK_LEAD) lead_min lead_max
 set lead [expr {($lead_min + $lead_max) / 2.0}]
 
+# Every chain takes the L flavour before it is measured, and a chain hung again is built in L,
+# so that the timing ECO can move each buffer either way. The mean step of one buffer to R and
+# to SL is measured on all chains at once, and a new chain is chosen for the lead left after
+# the best number of such steps.
+set chain_buffer [regsub {_R$} $::env(MACRO_CLOCK_BUFFER) _L]
+set chain_driver [regsub {_R$} $::env(MACRO_CLOCK_DRIVER) _L]
+set chain_buffers [lsearch -all -inline [lmap inst [$block getInsts] {$inst getName}] macro_clock_buffer_*]
+set chain_pins [lmap macro_pin [macro_clock_pins] {get_pins [join $macro_pin /]}]
+
+proc chain_flavour {names vt} {
+  foreach name $names {
+    replace_cell $name [regsub {_(R|L|SL)$} [[[[ord::get_db_block] findInst $name] getMaster] getName] _$vt]
+  }
+  return [lmap side {max min} {
+    expr {[tcl::mathop::+ {*}[lmap pin $::chain_pins {clock_arrival $pin $side}]] / [llength $::chain_buffers]}
+  }]
+}
+
+set arrivals {}
+foreach vt {R SL L} {
+  dict set arrivals $vt [chain_flavour $chain_buffers $vt]
+}
+foreach vt {R SL} {
+  dict set flavour_steps $vt [lmap delay [dict get $arrivals $vt] base [dict get $arrivals L] {expr {$delay - $base}}]
+}
+puts "chain buffer steps from L: $flavour_steps"
+
 set clock_roots {}
 foreach clock [all_clocks] {
   set port [get_full_name [lindex [get_property $clock sources] 0]]
@@ -119,13 +146,22 @@ foreach macro_pin [macro_clock_pins] {
   set tap_driver [[clock_buffer_of [sta::sta_to_db_pin [get_pins $head]]] getName]
   set tap [list NULL {*}[[$block findInst $tap_driver] getLocation]]
   set target {}
-  set error 0.0
+  set arrivals {}
   foreach side {max min} {
-    set arrival [clock_arrival $pin $side]
+    lappend arrivals [clock_arrival $pin $side]
     learn_chain $side [expr {$length + ($gate ne "")}] [tap_distance $tap $iterm] \
-      [expr {$arrival - [clock_arrival [get_pins $tap_driver/Y] $side]}]
+      [expr {[lindex $arrivals end] - [clock_arrival [get_pins $tap_driver/Y] $side]}]
     dict set target $side [expr {[mean_arrival [macro_registers $macro $clock] $side] - $lead}]
-    set error [expr {max($error, abs($arrival - [dict get $target $side]))}]
+  }
+
+  # the error left after the ECO's best flavours on the present chain
+  set error 1e9
+  foreach shift [flavour_shifts $length] {
+    set worst 0.0
+    foreach side {max min} arrival $arrivals delay $shift {
+      set worst [expr {max($worst, abs($arrival + $delay - [dict get $target $side]))}]
+    }
+    set error [expr {min($error, $worst)}]
   }
   if {$error > $::env(MACRO_CLOCK_REHANG_TOLERANCE)} {
     lappend misplaced [list $iterm $pin [dict get $clock_roots $clock] $target $index $length $gate $error]
