@@ -4,6 +4,35 @@ proc clock_arrival {pin side} {
   return [get_property $pin arrival_${side}_rise]
 }
 
+# A macro clock's lead is read as the clock report reads it, from one corner at a time: each
+# arrival is midway between the early and the late arrival at that corner. Read as above, the late
+# slow and the early fast arrival made leads about 8 ps longer at SS and 6 ps shorter at FF
+# than the report's (run 23).
+proc corner_arrival {pin corner} {
+  sta::redirect_string_begin
+  report_arrival -scene $corner -digits 3 [get_full_name $pin]
+  set text [sta::redirect_string_end]
+  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clock arrival at [get_full_name $pin] in $corner: $text"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc mean_corner_arrival {pins corner} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [corner_arrival $pin $corner]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# leads of a macro clock pin ahead of its registers' mean, at {slow fast}
+proc macro_leads {pin registers} {
+  return [lmap corner {slow fast} {
+    expr {[mean_corner_arrival $registers $corner] - [corner_arrival $pin $corner]}
+  }]
+}
+
 proc mean_arrival {pins side} {
   set sum 0.0
   foreach pin $pins {
@@ -71,10 +100,7 @@ proc clock_summary {} {
     lassign $macro_pin macro pin_name
     set pin [get_pins "$macro/$pin_name"]
     set registers [macro_registers $macro [clock_of_pin $pin]]
-    set lead {}
-    foreach side {max min} {
-      lappend lead [format %.1f [expr {[mean_arrival $registers $side] - [clock_arrival $pin $side]}]]
-    }
+    set lead [lmap value [macro_leads $pin $registers] {format %.1f $value}]
     lappend lines "macro_lead_ps $macro/$pin_name [join $lead { }] registers [llength $registers]"
   }
   return [join $lines "\n"]

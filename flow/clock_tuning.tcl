@@ -26,12 +26,24 @@ proc clock_buffers_above {iterm} {
   return $buffers
 }
 
-# how far a macro clock pin lies from its planned lead, at the worse corner
+# How far a macro clock pin lies from its planned lead, at the worse corner, on the late slow and
+# early fast arrivals. The hold pass below guards the leads so, since each of its trials moves
+# registers and a reading per corner would take the registers' arrivals afresh each time.
 proc lead_error {pin registers lead} {
   set error 0.0
   foreach side {max min} {
     set offset [expr {[mean_arrival $registers $side] - [clock_arrival $pin $side]}]
     set error [expr {max($error, abs($offset - $lead))}]
+  }
+  return $error
+}
+
+# how far a macro clock pin lies from its planned lead, at the worse corner, read per corner
+# against its registers' mean arrivals {slow fast}
+proc window_error {pin means lead} {
+  set error 0.0
+  foreach corner {slow fast} mean $means {
+    set error [expr {max($error, abs($mean - [corner_arrival $pin $corner] - $lead))}]
   }
   return $error
 }
@@ -46,15 +58,19 @@ proc tune_macro_clock_chain {macro pin_name lead setup_margin hold_margin} {
   set registers [macro_registers $macro [clock_of_pin $pin]]
   set chain [lsearch -all -inline [clock_buffers_above $iterm] macro_clock_buffer_*]
   set original [lmap name $chain {master_of $name}]
+
+  # the chain moves only the pin, so its registers' means are read once
+  set means [lmap corner {slow fast} {mean_corner_arrival $registers $corner}]
+
   for {set sweep 0} {$sweep < 2} {incr sweep} {
     foreach name $chain {
       set best [master_of $name]
-      set best_error [lead_error $pin $registers $lead]
+      set best_error [window_error $pin $means $lead]
       set setup_floor [expr {min([worst_slack -max], $setup_margin)}]
       set hold_floor [expr {min([worst_slack -min], $hold_margin)}]
       foreach vt {R L SL} {
         replace_cell $name [flavour_of $best $vt]
-        set error [lead_error $pin $registers $lead]
+        set error [window_error $pin $means $lead]
         if {$error < $best_error && [worst_slack -max] >= $setup_floor && [worst_slack -min] >= $hold_floor} {
           set best [master_of $name]
           set best_error $error
@@ -69,7 +85,7 @@ proc tune_macro_clock_chain {macro pin_name lead setup_margin hold_margin} {
       incr changed
     }
   }
-  return [list $changed [lead_error $pin $registers $lead]]
+  return [list $changed [window_error $pin $means $lead]]
 }
 
 # Port registers later than the tolerance behind their clock's mean get faster flavours on the

@@ -117,39 +117,52 @@ proc nearby_taps {root iterm} {
 # which the timing ECO then chooses. It is empty while the tree is built.
 set flavour_steps {}
 
+# flavour changes open to a chain of this length, as {flavour count {max min}} with the delay added
 proc flavour_shifts {length} {
-  set shifts {{0.0 0.0}}
+  set shifts {{L 0 {0.0 0.0}}}
   dict for {vt step} $::flavour_steps {
     for {set count 1} {$count <= $length} {incr count} {
-      lappend shifts [lmap delay $step {expr {$count * $delay}}]
+      lappend shifts [list $vt $count [lmap delay $step {expr {$count * $delay}}]]
     }
   }
   return $shifts
 }
 
 # The tap and length whose predicted arrival lies nearest the target at both corners, among
-# those not yet tried, as {{tap length} error}. A gate at the head counts as one more stage.
+# those not yet tried, as {{tap length} error {flavour count}}. A gate at the head counts as one
+# more stage.
 proc choose_chain {taps iterm target gated tried} {
   set choice {}
   set choice_error 1e9
+  set choice_flavours {}
   foreach tap $taps {
     set distance [tap_distance $tap $iterm]
     for {set length 1} {$length <= $::env(MACRO_CLOCK_CHAIN)} {incr length} {
       if {[dict exists $tried [[lindex $tap 0] getName],$length]} continue
       foreach shift [flavour_shifts $length] {
+        lassign $shift vt count delays
         set error 0.0
-        foreach side {max min} arrival [lrange $tap 3 4] delay $shift {
+        foreach side {max min} arrival [lrange $tap 3 4] delay $delays {
           set predicted [expr {$arrival + [chain_delay $side [expr {$length + $gated}] $distance] + $delay}]
           set error [expr {max($error, abs($predicted - [dict get $target $side]))}]
         }
         if {$error < $choice_error} {
           set choice [list $tap $length]
           set choice_error $error
+          set choice_flavours [list $vt $count]
         }
       }
     }
   }
-  return [list $choice $choice_error]
+  return [list $choice $choice_error $choice_flavours]
+}
+
+# the first count buffers of chain index in another flavour
+proc set_chain_flavour {index vt count} {
+  for {set link 0} {$link < $count} {incr link} {
+    set name macro_clock_buffer_${index}_$link
+    replace_cell $name [regsub {_(R|L|SL)$} [[[[ord::get_db_block] findInst $name] getMaster] getName] _$vt]
+  }
 }
 
 # the chain that brings one pin nearest its targets, by trials

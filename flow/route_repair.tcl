@@ -102,6 +102,9 @@ set block [ord::get_db_block]
 lassign $::env(MACRO_CLOCK_LEAD) lead_min lead_max
 set lead [expr {($lead_min + $lead_max) / 2.0}]
 
+# Leads, taps and steps below are read per corner, as the clock report reads them
+# (corner_arrival), while the chain model keeps its sides max and min for slow and fast.
+
 # Every chain takes the L flavour before it is measured, and a chain hung again is built in L,
 # so that the timing ECO can move each buffer either way. The mean step of one buffer to R and
 # to SL is measured on all chains at once, and a new chain is chosen for the lead left after
@@ -115,8 +118,8 @@ proc chain_flavour {names vt} {
   foreach name $names {
     replace_cell $name [regsub {_(R|L|SL)$} [[[[ord::get_db_block] findInst $name] getMaster] getName] _$vt]
   }
-  return [lmap side {max min} {
-    expr {[tcl::mathop::+ {*}[lmap pin $::chain_pins {clock_arrival $pin $side}]] / [llength $::chain_buffers]}
+  return [lmap corner {slow fast} {
+    expr {[tcl::mathop::+ {*}[lmap pin $::chain_pins {corner_arrival $pin $corner}]] / [llength $::chain_buffers]}
   }]
 }
 
@@ -147,22 +150,28 @@ foreach macro_pin [macro_clock_pins] {
   set tap [list NULL {*}[[$block findInst $tap_driver] getLocation]]
   set target {}
   set arrivals {}
-  foreach side {max min} {
-    lappend arrivals [clock_arrival $pin $side]
+  set registers [macro_registers $macro $clock]
+  foreach side {max min} corner {slow fast} {
+    lappend arrivals [corner_arrival $pin $corner]
     learn_chain $side [expr {$length + ($gate ne "")}] [tap_distance $tap $iterm] \
-      [expr {[lindex $arrivals end] - [clock_arrival [get_pins $tap_driver/Y] $side]}]
-    dict set target $side [expr {[mean_arrival [macro_registers $macro $clock] $side] - $lead}]
+      [expr {[lindex $arrivals end] - [corner_arrival [get_pins $tap_driver/Y] $corner]}]
+    dict set target $side [expr {[mean_corner_arrival $registers $corner] - $lead}]
   }
 
-  # the error left after the ECO's best flavours on the present chain
+  # the error left after the best flavours on the present chain, which it takes
   set error 1e9
   foreach shift [flavour_shifts $length] {
+    lassign $shift vt count delays
     set worst 0.0
-    foreach side {max min} arrival $arrivals delay $shift {
+    foreach side {max min} arrival $arrivals delay $delays {
       set worst [expr {max($worst, abs($arrival + $delay - [dict get $target $side]))}]
     }
-    set error [expr {min($error, $worst)}]
+    if {$worst < $error} {
+      set error $worst
+      set flavours [list $vt $count]
+    }
   }
+  set_chain_flavour $index {*}$flavours
   if {$error > $::env(MACRO_CLOCK_REHANG_TOLERANCE)} {
     lappend misplaced [list $iterm $pin [dict get $clock_roots $clock] $target $index $length $gate $error]
   }
@@ -181,7 +190,16 @@ foreach side {max min} {
 set chains_rehung 0
 foreach entry $misplaced {
   lassign $entry iterm pin root target index length gate error
-  lassign [choose_chain [nearby_taps $root $iterm] $iterm $target [expr {$gate ne ""}] {}] choice predicted
+  set taps {}
+  foreach tap [nearby_taps $root $iterm] {
+    foreach other [[lindex $tap 0] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [get_pins [[$other getInst] getName]/[[$other getMTerm] getName]]
+      }
+    }
+    lappend taps [lreplace $tap 3 4 [corner_arrival $driver slow] [corner_arrival $driver fast]]
+  }
+  lassign [choose_chain $taps $iterm $target [expr {$gate ne ""}] {}] choice predicted flavours
   lassign $choice tap new_length
   set inside [expr {$error <= $lead_max - $lead}]
   if {$predicted >= $error || ($inside && $predicted > $error - $::env(MACRO_CLOCK_REHANG_TOLERANCE))} {
@@ -192,6 +210,7 @@ foreach entry $misplaced {
   set chain_gate($index) $gate
   remove_chain $index $length $iterm
   build_chain $index $tap $new_length $iterm
+  set_chain_flavour $index {*}$flavours
   puts [format "macro clock %s hung again from %s through %d buffers, from %.1f to %.1f ps off its lead" \
     [get_full_name $pin] [[lindex $tap 0] getName] $new_length $error $predicted]
   incr chains_rehung
@@ -200,6 +219,29 @@ if {$chains_rehung} {
   detailed_placement
   puts "idle clock buffers removed [remove_idle_buffers]"
 }
+
+# The chains hung again have no wires until the reroute below. Each of their nets carries the
+# platform's clock wire capacitance over its pins' half-perimeter, so that hold repair sees about
+# the delay of the routed chain. Without it, bank 0's new write clock chain read 128 ps of lead
+# at SS on run 20's database, and with it 24 ps, against 30 ps predicted.
+set stream [open $::env(PLATFORM_DIR)/setRC.tcl]
+regexp {set_wire_rc -clock\s[^\n]*-capacitance\s+(\S+)} [read $stream] -> clock_wire_cap
+close $stream
+set dbu [$block getDbUnitsPerMicron]
+foreach net [$block getNets] {
+  if {![string match macro_clock_* [$net getName]] || [$net getWire] ne "NULL"} continue
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set length [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+  set_load [expr {$clock_wire_cap * $length}] [get_nets [$net getName]]
+}
+puts [clock_summary]
 
 set cells_before_hold [llength [[ord::get_db_block] getInsts]]
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
