@@ -275,7 +275,8 @@ proc hasten_launch_clocks {margin hold_margin} {
 }
 
 # Hold endpoints still under the margin whose worst path has no cell to slow, a register feeding
-# a register, may gain from a later launch clock or an earlier capture clock. The launching
+# a register, may gain from a later launch clock or an earlier capture clock. A path into a macro
+# changes only its launch clock, since the macro's chain is set by the chain pass. The launching
 # register's leaf buffer and that buffer's driver take the R flavour, and the capturing register's
 # faster flavours, where the endpoint improves, the design's worst hold slack does not fall, its
 # worst setup slack stays above the setup margin or does not fall, and no macro clock's lead moves
@@ -288,6 +289,10 @@ proc settle_hold_by_clock_flavours {margin setup_margin} {
     foreach end {startpoint endpoint} {
       set cell [get_cells -quiet -of_objects [get_property $path_end $end]]
       if {$cell eq "" || ![is_register $cell]} break
+      if {$end eq "endpoint" && [[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+        lappend pins ""
+        break
+      }
       set clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock==1"]
       if {[llength $clock_pin] != 1} break
       lappend pins $clock_pin
@@ -315,8 +320,10 @@ proc settle_hold_by_clock_flavours {margin setup_margin} {
     foreach buffer [lrange [clock_buffers_above [sta::sta_to_db_pin $launch_pin]] 0 1] {
       lappend trials $buffer R
     }
-    foreach buffer [lrange [clock_buffers_above [sta::sta_to_db_pin $capture_pin]] 0 1] {
-      lappend trials $buffer L $buffer SL
+    if {$capture_pin ne ""} {
+      foreach buffer [lrange [clock_buffers_above [sta::sta_to_db_pin $capture_pin]] 0 1] {
+        lappend trials $buffer L $buffer SL
+      }
     }
     foreach {buffer vt} $trials {
       set slack [get_property $endpoint slack_min]
