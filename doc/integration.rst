@@ -169,7 +169,7 @@ block's straps and then down through the gaps that M5, M6 and M7 leave over the
 window, keeping each layer's spacing to every obstruction. The block has no pins
 for the monitor's signals, so each of them is routed by the chip.
 
-.. list-table:: Free area in the abstract (the views of run 20)
+.. list-table:: Free area in the abstract (the views of run 28)
    :header-rows: 1
    :widths: 20 40 20 20
 
@@ -183,11 +183,11 @@ for the monitor's signals, so each of them is routed by the chip.
      -
    * - M5
      - Everywhere but the window, and the block's shapes in it
-     - 81.5%
+     - 81.4%
      -
    * - M6
      - Everywhere but the window, and the block's shapes in it
-     - 81.0%
+     - 80.8%
      -
    * - M7
      - Everywhere but the window, and the block's shapes in it
@@ -332,10 +332,10 @@ The port budgets below count from the mean clock arrival at the block's
 registers, not from the clock pin. The chip balances its clock tree against the
 block's insertion delay, the time from the clock pin to that mean arrival.
 
-The figures below are ``make report-clocks`` on run 20's layout, which is not
-a release. They will be given again from the release run.
+The figures below are ``make report-clocks`` on run 28's layout, from which
+Release 1.0 is made.
 
-.. list-table:: Insertion delay, pin to the mean register arrival (run 20)
+.. list-table:: Insertion delay, pin to the mean register arrival (run 28)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -344,13 +344,13 @@ a release. They will be given again from the release run.
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 427.1
-     - 321.9
-     - 263.0
+     - 419.7
+     - 316.1
+     - 257.9
    * - ``host_clk``
-     - 201.6
-     - 151.8
-     - 124.1
+     - 202.3
+     - 152.3
+     - 124.5
 
 Resets
 ------
@@ -568,11 +568,10 @@ corner.
 Power
 -----
 
-The table is ``make power-report`` on run 20's layout, at SS, 0.63 V and 100 C,
-with each workload's activity from the bench. It will be given again from the
-release run.
+The table is ``make power-report`` on run 28's layout, at SS, 0.63 V and 100 C,
+with each workload's activity from the bench.
 
-.. list-table:: Power by group (mW, SS, run 20)
+.. list-table:: Power by group (mW, SS, run 28)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -581,45 +580,45 @@ release run.
      - Quarter load
      - Idle
    * - Clock trunk
-     - 0.335
-     - 0.335
-     - 0.335
+     - 0.333
+     - 0.333
+     - 0.333
    * - Gate branches
-     - 4.592
-     - 1.626
+     - 4.581
+     - 1.622
      - 0.126
    * - Macro clock branches
-     - 0.353
-     - 0.122
+     - 0.374
+     - 0.128
      - 0.027
    * - Registers
-     - 4.819
-     - 1.509
+     - 4.822
+     - 1.510
      - 0.143
    * - Combinational logic
-     - 2.559
-     - 0.914
+     - 2.555
+     - 0.912
      - 0.115
    * - Leakage
-     - 0.204
+     - 0.203
      - 0.224
      - 0.251
    * - Standard cells
-     - 12.861
-     - 4.729
-     - 0.997
+     - 12.869
+     - 4.728
+     - 0.995
    * - Macros, estimate
      - 21.797
      - 6.038
      - 0.000
    * - Total
-     - 34.658
-     - 10.767
-     - 0.997
+     - 34.666
+     - 10.766
+     - 0.995
    * - Standard cells to full load
      - 100%
-     - 36.8%
-     - 7.8%
+     - 36.7%
+     - 7.7%
 
 Estimates and limits
 --------------------
@@ -642,5 +641,6 @@ The following were not run or not checked.
   Chip-level DRC and LVS see no geometry inside them.
 - No chip-level route to the monitor keep-out has been tried through the
   abstract (see `Monitor keep-out`_).
-- The insertion delay and power tables come from run 20, not from a release
-  run.
+- Run 28, from which the insertion delay and power tables come, took a clean
+  run's routed database through the timing ECO of a later commit. No clean run
+  of the release commit was made.

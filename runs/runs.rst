@@ -275,3 +275,87 @@ the placed standard cells without taps and filler.
      - 10,212 (router, first reroute pass)
      - not read
      - Closure at the frozen outline
+   * - 22
+     - uncommitted flow on 6e3fb12, run 20's build from the route repair
+     - route repair, stopped
+     - not read
+     - not read
+     - not read
+     - run 19's tree
+     - run 19's
+     - 0
+     - not read
+     - not read
+     - Macro clock chains on the extracted layout
+   * - 23
+     - 12c33c0, run 20's build from the route repair
+     - GDS, report-clocks (FAIL, 5 of 16 pins)
+     - +15.4 (finish)
+     - 0.0
+     - +5.1 (finish)
+     - run 19's tree
+     - 534 at route repair
+     - 0
+     - 0 (router)
+     - 35,635
+     - Macro clock chains on the extracted layout
+   * - 24
+     - 12c33c0, clean checkout
+     - detailed route, stopped
+     - +25.4 (global route)
+     - 0.0
+     - +14.3 (global route)
+     - 478.3
+     - 2,413
+     - 0
+     - not read
+     - not read
+     - Macro clock chains on the extracted layout
+   * - 25
+     - 6557374, clean checkout
+     - placement, stopped
+     - not read
+     - not read
+     - not read
+     - not built
+     - not built
+     - not run
+     - not run
+     - not read
+     - Macro clock chains on the extracted layout
+   * - 26
+     - 55ef511, clean checkout
+     - GDS, whole sign-off (SIGNOFF FAIL)
+     - +17.4 (signoff, func)
+     - 0.0
+     - -1.8 (signoff)
+     - 478.3
+     - 2,413, and 609 at route repair
+     - 0
+     - 0 (router, signoff DRC)
+     - 35,712
+     - Macro clock chains on the extracted layout
+   * - 27
+     - 55ef511, run 20's build from the tree stage
+     - detailed route, stopped
+     - not read
+     - not read
+     - not read
+     - 478.3
+     - 2,413
+     - 0
+     - not read
+     - not read
+     - Macro clock chains on the extracted layout
+   * - 28
+     - 420b640, run 26's build from the timing ECO
+     - GDS, whole sign-off (SIGNOFF PASS)
+     - +17.4 (signoff, func)
+     - 0.0
+     - +2.3 (signoff)
+     - run 26's tree
+     - run 26's
+     - 0
+     - 0 (router, signoff DRC)
+     - 35,712
+     - Macro clock chains on the extracted layout
