@@ -198,6 +198,29 @@ its own, passed every check that it runs, the lock and the record included::
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS reedling_tma: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+``make timing-report`` and ``make power-report`` ran in run 28's folder. Their
+summaries, in ps and at SS, 0.63 V and 100 C for the drop::
+
+    mode  corner  setup wns      tns  hold wns      tns  slew  cap fanout
+    func  SS           17.4      0.0      15.6      0.0     0    0     15
+    func  TT          159.3      0.0      18.4      0.0     0    0     15
+    func  FF          231.1      0.0       2.3      0.0     0    0     15
+    shift SS          872.9      0.0      52.0      0.0     0    0     15
+    shift TT          882.7      0.0      29.0      0.0     0    0     15
+    shift FF          886.1      0.0      14.5      0.0     0    0     15
+
+    rail    load  worst mV  % supply  where
+    VDD        1      6.31      1.00  clkbuf_0_u_trie_level\[3\].u_level.count_clk (63.3, 121.2)
+    VSS        1      6.54      1.04  clkbuf_0_u_trie_level\[7\].u_level.read_clk (124.0, 119.9)
+    VDD     1.25      7.89      1.25  clkbuf_0_u_trie_level\[3\].u_level.count_clk (63.3, 121.2)
+    VSS     1.25      8.18      1.30  clkbuf_0_u_trie_level\[7\].u_level.read_clk (124.0, 119.9)
+
+The fanout column counts nets over the flow's repair setting of 24, which the
+SDC does not limit. The report's own timing sessions read TT setup 18 ps below
+signoff's 177.5 ps. Standard-cell power is 12.869, 4.728 and 0.995 mW at full
+load, quarter load and idle, with the macros' estimate 21.797, 6.038 and 0 mW
+(integration notes, "Power").
+
 The project's own checks on run 28 pass except ``make report-clocks``, on bank
 0's write clock. ``make views`` wrote and read back every hand-off view. The
 abstract leaves 81.4%, 80.8% and 92.3% of the keep-out free on M5, M6 and M7,
