@@ -87,6 +87,9 @@ export ROUTE_CAP_MARGIN ?= 10
 # a chain again when its pin has left the window, aiming within this many ps of the middle, and
 # leaves the rest of the window to the reroute and the timing ECO.
 export MACRO_CLOCK_REHANG_TOLERANCE ?= 5
+# A chain hung again in route repair drives at most this many um of wire from each buffer. Bank
+# 0's write clock chain, 3 buffers from a far tap in run 26, had a 150 um net and missed its lead.
+export MACRO_CLOCK_SEGMENT ?= 40
 
 # Timing ECO on the routed database, by threshold flavour only. Signoff read setup 2.8 ps under
 # the stage's margin in run 15, and the aims are 10 ps of setup and 5 ps of hold at signoff. Pins

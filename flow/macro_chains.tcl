@@ -117,6 +117,10 @@ proc nearby_taps {root iterm} {
 # which the timing ECO then chooses. It is empty while the tree is built.
 set flavour_steps {}
 
+# Longest stretch of wire, in um, that one chain buffer may drive towards the pin, so that a far
+# tap takes more buffers. It is empty, and no bound, while the tree is built.
+set chain_segment {}
+
 # flavour changes open to a chain of this length, as {flavour count {max min}} with the delay added
 proc flavour_shifts {length} {
   set shifts {{L 0 {0.0 0.0}}}
@@ -139,6 +143,7 @@ proc choose_chain {taps iterm target gated tried} {
     set distance [tap_distance $tap $iterm]
     for {set length 1} {$length <= $::env(MACRO_CLOCK_CHAIN)} {incr length} {
       if {[dict exists $tried [[lindex $tap 0] getName],$length]} continue
+      if {$::chain_segment ne "" && $distance > $::chain_segment * $length} continue
       foreach shift [flavour_shifts $length] {
         lassign $shift vt count delays
         set error 0.0

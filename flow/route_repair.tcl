@@ -109,6 +109,7 @@ set lead [expr {($lead_min + $lead_max) / 2.0}]
 # so that the timing ECO can move each buffer either way. The mean step of one buffer to R and
 # to SL is measured on all chains at once, and a new chain is chosen for the lead left after
 # the best number of such steps.
+set chain_segment $::env(MACRO_CLOCK_SEGMENT)
 set chain_buffer [regsub {_R$} $::env(MACRO_CLOCK_BUFFER) _L]
 set chain_driver [regsub {_R$} $::env(MACRO_CLOCK_DRIVER) _L]
 set chain_buffers [lsearch -all -inline [lmap inst [$block getInsts] {$inst getName}] macro_clock_buffer_*]
