@@ -226,6 +226,61 @@ The project's own checks on run 28 pass except ``make report-clocks``, on bank
 abstract leaves 81.4%, 80.8% and 92.3% of the keep-out free on M5, M6 and M7,
 and 68.3% and 86.3% of the block on M8 and M9.
 
+A bound on chain segments (run 29)
+----------------------------------
+
+Commit 2bbf987 bounds the wire that one chain buffer drives in route repair to
+40 um (``MACRO_CLOCK_SEGMENT``), so that a far tap needs more buffers. Run 29
+took run 26's folder forward from its route repair at that commit, with the
+tree stage held as it was, since its inputs changed only by a bound that the
+tree stage does not set. Bank 0's write clock was hung again through 7 buffers
+in place of 3, and the ECO began with every lead inside the window and hold at
++3.6 ps, where run 26's ECO began at -33.7 ps::
+
+    before_macro_lead_ps u_export_queue.bank\[0\].u_regfile.u_macro/wclk 36.7 31.7 registers 74
+    before_hold_wns_ps 3.6
+
+``make report-clocks`` passed, with every macro clock pin from 25.1 to 34.5 ps
+ahead of its registers at every corner, and the finish stage read +15.9 ps of
+setup and +8.0 ps of hold. Signoff's whole run on run 29's database, after
+its GDS was written, passed with setup +15.9 ps at SS, hold +8.0 ps at FF and
+port register skew 29.8 ps::
+
+    SIGNOFF PASS reedling_tma: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The project's other own checks, the reports and the views were not run on
+run 29. A first signoff run read run 26's GDS, because the preview had stopped
+at the final database, and failed lvs on it. It was stopped, and the GDS was
+written before the run above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run 28
+     - Run 29
+   * - Macro clock pins outside 20 to 40 ps
+     - 1 of 16
+     - none
+   * - Macro clock leads, least and most
+     - 12.3 and 46.7 ps
+     - 25.1 and 34.5 ps
+   * - Setup and hold, finish stage
+     - +17.4 and +2.3 ps
+     - +15.9 and +8.0 ps
+   * - Hold buffers at route repair
+     - 609
+     - 621
+   * - Insertion at SS, mean and spread (report-clocks)
+     - 419.7 and 58.3 ps
+     - 421.6 and 64.8 ps
+   * - Port register skew on clk at SS
+     - 28.0 ps
+     - 29.8 ps
+
+Run 29 is not a clean run and is not the release. Its commit comes after the
+release, and a clean run of it is the next step.
+
 What failed or went unchecked
 -----------------------------
 
@@ -235,11 +290,11 @@ What failed or went unchecked
 - Run 28 is not a clean run. Its flow up to route repair is 55ef511's, which
   run 26 ran from an empty folder, and 420b640 changes only the ECO's hold
   pass. No clean run of 420b640 or later was made.
-- Bank 0's write clock stays outside the window. Route repair chose its tap
-  from all of the tree when none lay within ``MACRO_CLOCK_TAP_RADIUS``, and
-  spread 3 buffers over the distance, where the model, fitted to chains of
-  shorter segments, does not hold. A bound on the length of a chain segment in
-  the choice, so that a far tap needs more buffers, was not tried.
+- In run 28 bank 0's write clock stays outside the window. Route repair chose
+  its tap from all of the tree when none lay within
+  ``MACRO_CLOCK_TAP_RADIUS``, and spread 3 buffers over the distance, where the
+  model, fitted to chains of shorter segments, does not hold. Run 29 shows the
+  segment bound closing it, but no clean run has it yet.
 - Hold at FF is +2.3 ps against the 5 ps aim. The worst paths are the four
   into bank 0's write data, which follow that pin's late clock at FF.
 - Runs 22 to 25 and 27 were stopped. Run 24 (clean, 12c33c0) was stopped in

@@ -359,3 +359,15 @@ the placed standard cells without taps and filler.
      - 0 (router, signoff DRC)
      - 35,712
      - Macro clock chains on the extracted layout
+   * - 29
+     - 2bbf987, run 26's build from the route repair
+     - GDS, report-clocks (PASS), whole sign-off (SIGNOFF PASS)
+     - +15.9 (signoff, func)
+     - 0.0
+     - +8.0 (signoff)
+     - run 26's tree
+     - run 26's, and 621 at route repair
+     - 0
+     - 0 (router)
+     - 35,729
+     - Macro clock chains on the extracted layout
