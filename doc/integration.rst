@@ -169,7 +169,7 @@ block's straps and then down through the gaps that M5, M6 and M7 leave over the
 window, keeping each layer's spacing to every obstruction. The block has no pins
 for the monitor's signals, so each of them is routed by the chip.
 
-.. list-table:: Free area in the abstract (the views of run 28)
+.. list-table:: Free area in the abstract (the views of run 30)
    :header-rows: 1
    :widths: 20 40 20 20
 
@@ -183,11 +183,11 @@ for the monitor's signals, so each of them is routed by the chip.
      -
    * - M5
      - Everywhere but the window, and the block's shapes in it
-     - 81.4%
+     - 81.8%
      -
    * - M6
      - Everywhere but the window, and the block's shapes in it
-     - 80.8%
+     - 81.0%
      -
    * - M7
      - Everywhere but the window, and the block's shapes in it
@@ -332,10 +332,10 @@ The port budgets below count from the mean clock arrival at the block's
 registers, not from the clock pin. The chip balances its clock tree against the
 block's insertion delay, the time from the clock pin to that mean arrival.
 
-The figures below are ``make report-clocks`` on run 28's layout, from which
-Release 1.0 is made.
+The figures below are ``make report-clocks`` on run 30's layout, from which
+Release 1.1 is made.
 
-.. list-table:: Insertion delay, pin to the mean register arrival (run 28)
+.. list-table:: Insertion delay, pin to the mean register arrival (run 30)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -344,13 +344,13 @@ Release 1.0 is made.
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 419.7
-     - 316.1
-     - 257.9
+     - 421.6
+     - 317.4
+     - 258.9
    * - ``host_clk``
-     - 202.3
-     - 152.3
-     - 124.5
+     - 203.5
+     - 153.4
+     - 125.5
 
 Resets
 ------
@@ -568,10 +568,10 @@ corner.
 Power
 -----
 
-The table is ``make power-report`` on run 28's layout, at SS, 0.63 V and 100 C,
+The table is ``make power-report`` on run 30's layout, at SS, 0.63 V and 100 C,
 with each workload's activity from the bench.
 
-.. list-table:: Power by group (mW, SS, run 28)
+.. list-table:: Power by group (mW, SS, run 30)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -580,41 +580,41 @@ with each workload's activity from the bench.
      - Quarter load
      - Idle
    * - Clock trunk
-     - 0.333
-     - 0.333
-     - 0.333
+     - 0.335
+     - 0.335
+     - 0.335
    * - Gate branches
-     - 4.581
-     - 1.622
-     - 0.126
+     - 4.582
+     - 1.626
+     - 0.127
    * - Macro clock branches
-     - 0.374
-     - 0.128
+     - 0.372
+     - 0.127
      - 0.027
    * - Registers
-     - 4.822
-     - 1.510
+     - 4.821
+     - 1.509
      - 0.143
    * - Combinational logic
-     - 2.555
-     - 0.912
+     - 2.560
+     - 0.913
      - 0.115
    * - Leakage
-     - 0.203
-     - 0.224
-     - 0.251
+     - 0.199
+     - 0.218
+     - 0.245
    * - Standard cells
-     - 12.869
+     - 12.867
      - 4.728
-     - 0.995
+     - 0.992
    * - Macros, estimate
      - 21.797
      - 6.038
      - 0.000
    * - Total
-     - 34.666
+     - 34.664
      - 10.766
-     - 0.995
+     - 0.992
    * - Standard cells to full load
      - 100%
      - 36.7%
@@ -641,6 +641,5 @@ The following were not run or not checked.
   Chip-level DRC and LVS see no geometry inside them.
 - No chip-level route to the monitor keep-out has been tried through the
   abstract (see `Monitor keep-out`_).
-- Run 28, from which the insertion delay and power tables come, took a clean
-  run's routed database through the timing ECO of a later commit. No clean run
-  of the release commit was made.
+- The insertion delay of ``clk`` misses the specification's aim of about
+  300 ps at SS (see `Clocks`_ for the figures).

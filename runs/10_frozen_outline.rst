@@ -3,7 +3,7 @@ Closure at the frozen outline
 
 Runs 18 and 19 were ``make signoff`` on fresh clones, from an empty
 ``build/``, with the gated macro clocks, the frozen outline and the tree of
-record 09. Run 18 took commit 40795a2 and run 19 commit a71922c, whose flow
+"Clock tree built to a budget". Run 18 took commit 40795a2 and run 19 commit a71922c, whose flow
 differs from run 18's only in the order in which the placement stage repairs
 the stitched scan nets. Each took about two hours and twenty minutes to the end
 of signoff's run, on 4 threads and 8 for routing. Runs 20 and 21 took run 19's
@@ -11,7 +11,7 @@ build forward to later commits, from the timing ECO and from the route repair
 on, and are not clean runs.
 
 Run 19 wrote the same placed database and tree stage database as the two
-folders of record 09 (md5 78bda86c40818c3fce644be608bfc46c and
+folders of "Clock tree built to a budget" (md5 78bda86c40818c3fce644be608bfc46c and
 a751dca1a4570f80b3b499d3fe6949e9), a third repeat from synthesis.
 
 Stage by stage

@@ -371,3 +371,27 @@ the placed standard cells without taps and filler.
      - 0 (router)
      - 35,729
      - Macro clock chains on the extracted layout
+   * - 30
+     - 982c4f1, clean checkout
+     - GDS, whole sign-off (SIGNOFF PASS), every own check (PASS)
+     - +15.9 (signoff, func)
+     - 0.0
+     - +8.0 (signoff)
+     - 478.3
+     - 2,413, and 621 at route repair
+     - 0
+     - 0 (router, signoff DRC)
+     - 35,729
+     - Clean sign-off at the frozen outline
+   * - 31
+     - 982c4f1 with a trial tree, run 30's placement
+     - tree stage
+     - +1.1
+     - 0.0
+     - -1.6
+     - 488.2
+     - 3,319
+     - not run
+     - not run
+     - not read
+     - Clean sign-off at the frozen outline
