@@ -20,8 +20,11 @@ those of runs 19, 26 and 29 (md5 78bda86c40818c3fce644be608bfc46c and
 a751dca1a4570f80b3b499d3fe6949e9). The global route database's checksum
 differs from run 26's (6654c8c58ff9c6f977dfae5f28121fb3 against
 1214c1e51fd040d3c83c35335320005f), although the two logs differ only in their
-run times and the stage reports are identical. The detailed route logs differ
-the same way, and both routes ended with 0 violations. From route repair on,
+run times and the stage reports are identical. The detailed route databases
+differ the same way, and both routes ended with 0 violations. The DEF and the
+route guides written from the two global route databases, and the DEF written
+from the two detailed route databases, are byte for byte the same, so the
+layouts agree and the difference lies in data that the DEF does not carry. From route repair on,
 every figure of the stage reports equals run 29's. The finish stage read::
 
     setup_wns_ps 15.9
@@ -67,6 +70,12 @@ Its slack, clock, electrical and drop items read as follows.
    * - Die area
      - 43,503 um2
      - 43,400 to 43,600 um2
+
+The release run, ``signoff run signoff/reedling_tma.toml --release`` from the
+repository at commit 44c4802 with ``build/`` on run 30's folder and an output
+folder of its own, passed with the lock and the record compared::
+
+    SIGNOFF PASS reedling_tma: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Every one of the project's own checks passed on the final database: the
 floorplan rules, SLVT share, gated flops, SRAM enables, four-state reset, scan
@@ -205,8 +214,8 @@ What failed or went unchecked
   and a trunk with fewer levels, each of which changes every hold and macro
   clock figure and so costs a clean run.
 - The global and detailed route databases of run 30 differ in checksum from run
-  26's, with the same inputs, the same logs apart from run times, and the same
-  reports. What differs inside them was not looked for.
+  26's, although their DEFs and guides agree. Which part of the database
+  differs was not found.
 - Runs 29 and 30 reach the same figures from route repair on. Run 30 alone is
   the clean run.
 - Every timing figure through a macro and every macro power figure is an
