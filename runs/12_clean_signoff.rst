@@ -3,8 +3,8 @@ Clean sign-off at the frozen outline
 
 Run 29 had shown the chain segment bound of commit 2bbf987 closing the macro
 clock window, but on run 26's routed database and with the tree stage held.
-Run 30 is the clean run of that flow, and run 31 is a trial aimed at the clock
-tree's insertion delay.
+Run 30 is the clean run of that flow, and runs 31 and 32 are trials aimed at
+the clock tree's insertion delay.
 
 Run 30: make signoff on a clean clone
 -------------------------------------
@@ -203,16 +203,50 @@ register took its own balance buffers. Those single-register branches then
 arrived latest, at up to 531 ps in a session with the tree stage's wire
 estimate. The trial was not taken into the flow.
 
+Run 32: cluster registers under one buffer
+------------------------------------------
+
+Run 32 repeated run 31 without ``BUFx24_ASAP7_75t_L``, and hung the registers of
+each of the six gates under one ``BUFx16f_ASAP7_75t_L`` at their centroid, whose
+net the tree builder then buffered. The registers of a gate thus form one
+branch again, and the leaf gates still hang straight on the cluster gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage
+     - Run 30
+     - Run 32
+   * - Insertion and spread of clk at SS, estimated wires
+     - 478.3 and 75.9 ps
+     - 477.1 and 63.8 ps
+   * - Tree and balance buffers
+     - 883 and 121
+     - 853 and 134
+   * - Hold buffers
+     - 2,413
+     - 2,975
+   * - Setup and hold after repair
+     - +4.9 and +1.3 ps
+     - +10.8 and -2.0 ps
+
+The spread fell by 12 ps, but the insertion stayed, since the balancing brings
+every branch to the latest one, and the latest lies outside the six gates'
+branches. The only other branches below two gates are those of the table's
+cluster gate, which clocks 107 registers of its own and kept its buffers. The
+hold buffers rose by 562. The trial was not taken into the flow.
+
 What failed or went unchecked
 -----------------------------
 
 - The insertion of 421.6 ps and the spread of 64.8 ps at SS miss the aims of
   about 300 ps and 50 ps. This is listed in ``signoff/pending``. The stock
   tree builder, the tree laid out from the floorplan (run 16's trials, in
-  "Clock tree built to a budget") and run 31 did not bring the deepest branch
-  under ten stages. Removing stages needs the balancing to treat registers on a gate net as one branch,
-  and a trunk with fewer levels, each of which changes every hold and macro
-  clock figure and so costs a clean run.
+  "Clock tree built to a budget") and runs 31 and 32 did not bring the deepest
+  branch under ten stages. The next step is to take levels out of the table's
+  cluster branches and the root net's tree, which set the latest arrival. Each
+  such change moves every hold and macro clock figure and so costs a clean
+  run.
 - The global and detailed route databases of run 30 differ in checksum from run
   26's, although their DEFs and guides agree. Which part of the database
   differs was not found.

@@ -395,3 +395,15 @@ the placed standard cells without taps and filler.
      - not run
      - not read
      - Clean sign-off at the frozen outline
+   * - 32
+     - 982c4f1 with a trial tree, run 30's placement
+     - tree stage
+     - +10.8
+     - 0.0
+     - -2.0
+     - 477.1
+     - 2,975
+     - not run
+     - not run
+     - not read
+     - Clean sign-off at the frozen outline
