@@ -34,6 +34,8 @@ export PDN_DB := $(FLOW_DIR)/3_pdn.odb
 export SCAN_DB := $(FLOW_DIR)/4_scan.odb
 export SCAN_REPORT := $(FLOW_DIR)/4_scan.txt
 export PLACE_GLOBAL_DB := $(FLOW_DIR)/5_1_global.odb
+export PLACE_SPARES_DB := $(FLOW_DIR)/5_1_spares.odb
+export SPARE_REPORT := $(FLOW_DIR)/5_1_spares.txt
 export PLACE_STITCH_DB := $(FLOW_DIR)/5_2_stitch.odb
 export PLACE_DB := $(FLOW_DIR)/5_place.odb
 export PLACE_DEF := $(FLOW_DIR)/5_place.def
@@ -114,16 +116,20 @@ $(SCAN_DB): $(SCAN_DB).md5
 	@cat $(SCAN_REPORT)
 
 PLACE_GLOBAL_INPUTS = $(SCAN_DB) $(SDC_FILE) flow/libraries.tcl flow/parasitics.tcl flow/place_global.tcl \
-  flow/scan_stitch.py
+  flow/spare_cells.py flow/scan_stitch.py
 PLACE_GLOBAL_SETTINGS = $(DONT_USE_CELLS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(PLACE_DENSITY) $(CELL_PAD) \
-  $(SCAN_CHAINS) $(SCAN_STRIPE)
+  $(MACRO_HALO) $(SCAN_CHAINS) $(SCAN_STRIPE)
 
 $(PLACE_STITCH_DB).md5: $(SCAN_DB) FORCE
 	$(call content_stamp,$(PLACE_GLOBAL_INPUTS),$(PLACE_GLOBAL_SETTINGS))
 
+# The spare cells go in after global placement, and the scan stitch reads the database that
+# holds them.
 $(PLACE_STITCH_DB): $(PLACE_STITCH_DB).md5
 	$(call run,5_1_global_place,$(OPENROAD_RUN) flow/place_global.tcl)
-	$(call run,5_2_scan_stitch,$(OPENROAD_PYTHON) flow/scan_stitch.py)
+	$(call run,5_1_spare_cells,$(OPENROAD_PYTHON) flow/spare_cells.py)
+	@cat $(SPARE_REPORT)
+	$(call run,5_2_scan_stitch,env PLACE_GLOBAL_DB=$(PLACE_SPARES_DB) $(OPENROAD_PYTHON) flow/scan_stitch.py)
 
 PLACE_INPUTS = $(PLACE_STITCH_DB) $(SDC_FILE) flow/libraries.tcl flow/parasitics.tcl flow/place_repair.tcl flow/mirroring.tcl \
   flow/layout_picture.py

@@ -216,14 +216,15 @@ proc hang_macro_clock {index iterm pin root target} {
   return [list {*}$choice $leads]
 }
 
-# Buffers that drive nothing come out, up the tree until every buffer drives a load.
+# Buffers that drive nothing come out, up the tree until every buffer drives a load. The spare
+# buffers drive nothing by design, and their dont_touch mark keeps them.
 proc remove_idle_buffers {} {
   set idle_buffers 0
   set removed 1
   while {$removed} {
     set removed 0
     foreach inst [[ord::get_db_block] getInsts] {
-      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
       set output [[$inst findITerm Y] getNet]
       if {$output ne "NULL" && [llength [$output getITerms]] > 1} continue
       if {$output ne "NULL" && [llength [$output getBTerms]]} continue

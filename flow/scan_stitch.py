@@ -82,7 +82,7 @@ def clock_port(inst):
         pin = gate.findITerm("CLK")
 
 
-flops = [inst for inst in block.getInsts() if re.match(r"^(SDFH|DFF)", inst.getMaster().getName())]
+flops = [inst for inst in block.getInsts() if re.match(r"^(SDFH|DFF)", inst.getMaster().getName()) and not inst.getName().startswith("spare_")]
 scan_flops = [inst for inst in flops if inst.getMaster().getName().startswith("SDFH")]
 domain = {}
 for inst in flops:
