@@ -52,5 +52,8 @@ check-floorplan-faults:
 	$(call damaged_copy,port_edge,pins.west)
 	$(call damaged_copy,macro_turned,macros.facing)
 	$(call damaged_copy,chain_cut,scan.chains)
+	@$(OPENROAD_PYTHON) tests/faults/spare_cells.py -- $(CHECK_DB) $(FLOORPLAN_FAULT_DIR)/spare_group.odb \
+	  > $(FLOORPLAN_FAULT_DIR)/spare_group.write.log 2>&1 || { tail -5 $(FLOORPLAN_FAULT_DIR)/spare_group.write.log; exit 1; }
+	$(call expect_failure,spare_group,$(FLOORPLAN_FAULT_DIR)/spare_group.odb,spares.groups,)
 	$(call expect_failure,signal_layers,$(CHECK_DB),layers.settings,SIGNAL_LAYERS=M2-M9)
 	$(call expect_failure,missing_setting,$(CHECK_DB),keepout.settings,-u KEEPOUT)

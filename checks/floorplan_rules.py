@@ -8,6 +8,8 @@ import time
 import odb
 from openroad import Design, Tech
 
+from spares import SPARE_GROUPS, census_figure, is_spare, spare_census
+
 # Floorplan and scan targets. The outline is the frozen one of the specification's floorplan
 # section, which the flow's DIE_AREA and CORE_AREA and the database must match to one database unit.
 FROZEN_OUTLINE = {"DIE_AREA": (0.0, 0.0, 233.172, 186.570), "CORE_AREA": (2.7, 2.16, 230.472, 184.41)}
@@ -536,6 +538,104 @@ def check_macros():
            + (f": {'; '.join(bad_gaps[:4])}" if bad_gaps else ""))
 
 
+def spare_tie_net(group):
+    tie = block.findInst(f"{group}_tie")
+    if tie is None:
+        return None
+    outputs = [iterm.getNet() for iterm in tie.getITerms() if iterm.isOutputSignal() and iterm.getNet() is not None]
+    return outputs[0] if len(outputs) == 1 else None
+
+
+def check_spares():
+    spares = [inst for inst in instances if is_spare(inst.getName())]
+    groups, problems = spare_census((inst.getName(), inst.getMaster().getName()) for inst in spares)
+    report("spares.groups", bool(spares) and not problems, census_figure(groups, problems))
+    if not spares:
+        raise Unavailable("the database holds no spare cells")
+
+    # fixed on a row, clear of macro halos and the keep-out
+    halo = round(float(setting("MACRO_HALO")) * dbu)
+    covered = [(rect(inst.getBBox())[0] - halo, rect(inst.getBBox())[1] - halo,
+                rect(inst.getBBox())[2] + halo, rect(inst.getBBox())[3] + halo) for inst in macros]
+    if keepout is not None:
+        covered.append(keepout)
+    loose = [inst.getName() for inst in spares if inst.getPlacementStatus() not in ("FIRM", "LOCKED")]
+    inside = [inst.getName() for inst in spares if any(overlaps(rect(inst.getBBox()), box) for box in covered)]
+    off_row = [inst.getName() for inst in spares
+               if not any(contains(rect(row.getBBox()), rect(inst.getBBox())) and row.getOrient() == inst.getOrient()
+                          for row in rows)]
+    report("spares.placement", not loose and not inside and not off_row,
+           f"{len(spares) - len(loose)} of {len(spares)} spare cells fixed, {len(off_row)} off the rows, "
+           f"{len(inside)} over a macro, its halo or the keep-out"
+           + (f", not fixed {names(loose)}" if loose else "")
+           + (f", off the rows {names(off_row)}" if off_row else "")
+           + (f", covered {names(inside)}" if inside else ""))
+
+    # areas of the groups, from the tie cell's place
+    macro_sets, _ = macro_groups()
+    if sorted(macro_sets["trie"]) != list(range(8)) or sorted(macro_sets["way"]) != list(range(4)) or not macro_sets["bank"]:
+        raise Unavailable("the macro set is incomplete, so the logic areas cannot be formed")
+    tiered = [rect(inst.getBBox()) for inst in list(macro_sets["trie"].values()) + list(macro_sets["way"].values())]
+    middle = (core[1] + core[3]) / 2
+    band = (max(box[3] for box in tiered if box[3] < middle), min(box[1] for box in tiered if box[1] > middle))
+    areas = []
+    for label, members in (("first trie channel", [macro_sets["trie"][level] for level in range(4)]),
+                           ("second trie channel", [macro_sets["trie"][level] for level in range(4, 8)]),
+                           ("table channel", list(macro_sets["way"].values()))):
+        boxes = [rect(inst.getBBox()) for inst in members]
+        west = min(box[0] for box in boxes)
+        areas.append((label, (max(box[2] for box in boxes if box[0] == west), core[1],
+                              max(box[0] for box in boxes), core[3])))
+    areas.append(("middle band", (core[0], band[0], core[2], band[1])))
+    areas.append(("east gap", (max(box[2] for box in tiered), core[1],
+                               min(rect(inst.getBBox())[0] for inst in macro_sets["bank"].values()), core[3])))
+    counts = {label: 0 for label, _ in areas}
+    stray = []
+    for group in sorted(groups):
+        inst = block.findInst(f"spare_{group:02d}_tie")
+        if inst is None:
+            continue
+        found = next((label for label, box in areas if contains(box, rect(inst.getBBox()))), None)
+        if found is None:
+            stray.append(f"spare_{group:02d}")
+        else:
+            counts[found] += 1
+    report("spares.areas", not stray,
+           ", ".join(f"{count} in the {label}" for label, count in counts.items())
+           + (f", outside them {names(stray)}" if stray else ""))
+
+    # inputs on the group's tie net, outputs open, logic cells and tie nets dont_touch
+    unwired = []
+    driving = []
+    loose_logic = []
+    for group, kinds in sorted(groups.items()):
+        prefix = f"spare_{group:02d}"
+        net = spare_tie_net(prefix)
+        if net is None or not net.isDoNotTouch():
+            unwired.append(f"{prefix}_tie_low {'missing' if net is None else 'not dont_touch'}")
+        for kind in kinds:
+            inst = block.findInst(f"{prefix}_{kind}")
+            for iterm in inst.getITerms():
+                if iterm.getSigType() in ("POWER", "GROUND"):
+                    continue
+                if iterm.isInputSignal() and (net is None or iterm.getNet() is None or iterm.getNet().getId() != net.getId()):
+                    unwired.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+                elif iterm.isOutputSignal() and kind != "tie" and iterm.getNet() is not None:
+                    driving.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+            if not inst.getMaster().isSequential() and not inst.isDoNotTouch():
+                loose_logic.append(inst.getName())
+        if net is not None:
+            others = [iterm for iterm in net.getITerms() if not is_spare(iterm.getInst().getName())]
+            unwired.extend(f"{net.getName()} to {iterm.getInst().getName()}" for iterm in others)
+    logic = sum(1 for kinds in groups.values() for kind in kinds if kind != "flop")
+    report("spares.wiring", not unwired and not driving and not loose_logic,
+           f"{len(unwired)} spare inputs or tie nets wired wrong, {len(driving)} spare outputs driving a net, "
+           f"{logic - len(loose_logic)} of {logic} logic and tie cells dont_touch"
+           + (f", off {names(unwired)}" if unwired else "")
+           + (f", driving {names(driving)}" if driving else "")
+           + (f", free {names(loose_logic)}" if loose_logic else ""))
+
+
 def is_repeater(inst):
     return re.match(r"^(BUF|HB|INV|CKINV)", inst.getMaster().getName()) is not None
 
@@ -668,13 +768,28 @@ def check_scan():
            f"{len(synchronized) - len(stitched_resets)} of {len(synchronized)} reset synchronizer flops off the chains"
            + (f", on a chain {names(stitched_resets)}" if stitched_resets else ""))
 
-    others = [inst.getName() for inst in flops if inst.getName() not in synchronized]
+    spare_flops = [inst for inst in flops if is_spare(inst.getName())]
+    others = [inst.getName() for inst in flops if inst.getName() not in synchronized and not is_spare(inst.getName())]
     missing = [name for name in others if name not in placements]
     repeated = [name for name in others if len(placements.get(name, [])) > 1]
     report("scan.coverage", not missing and not repeated,
            f"{len(others) - len(missing) - len(repeated)} of {len(others)} other flops on exactly one chain"
            + (f", on none {names(missing)}" if missing else "")
            + (f", on several {names(repeated)}" if repeated else ""))
+
+    # spare flops off the chains, clocked from their group's tie cell
+    stitched_spares = [inst.getName() for inst in spare_flops if inst.getName() in placements]
+    clocked = []
+    for inst in spare_flops:
+        net = spare_tie_net(plain(inst.getName()).rsplit("_", 1)[0])
+        clock = inst.findITerm("CLK")
+        if net is None or clock is None or clock.getNet() is None or clock.getNet().getId() != net.getId():
+            clocked.append(inst.getName())
+    report("scan.spares", len(spare_flops) == SPARE_GROUPS and not stitched_spares and not clocked,
+           f"{len(spare_flops)} of {SPARE_GROUPS} spare flops, {len(spare_flops) - len(stitched_spares)} off the chains, "
+           f"{len(spare_flops) - len(clocked)} with the clock tied low"
+           + (f", on a chain {names(stitched_spares)}" if stitched_spares else "")
+           + (f", clock not tied {names(clocked)}" if clocked else ""))
 
     if arguments.chains:
         if not os.path.isfile(arguments.chains):
@@ -762,6 +877,7 @@ run_rule("keepout.settings", check_keepout_settings)
 run_rule("keepout", check_keepout)
 run_rule("pins", check_pins)
 run_rule("macros", check_macros)
+run_rule("spares", check_spares)
 run_rule("scan.settings", check_scan_settings)
 run_rule("scan", check_scan)
 run_rule("layers.settings", check_layer_settings)

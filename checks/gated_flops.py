@@ -6,6 +6,7 @@ from collections import Counter
 import odb
 
 from design_reader import read_design
+from spares import SPARE_GROUPS, census_figure, is_spare, spare_census
 
 # the specification's clock gating target
 GATED_MIN_PCT = 90.0
@@ -82,12 +83,25 @@ def group(name):
     return re.sub(r"\[\d+\]$", "", name)
 
 
+# Spare flops stand off the clock tree with the clock tied low, and are counted apart.
+def tied_low(pin):
+    start = driver(pin.getNet()) if pin is not None and pin.getNet() is not None else None
+    return isinstance(start, odb.dbITerm) and start.getInst().getMaster().getName().startswith("TIELO")
+
+
 gated = 0
 ungated = Counter()
 untraced = Counter()
 flops = 0
+spare_flops = 0
+spare_clocked = []
 for inst in block.getInsts():
     if not is_flop(inst.getMaster()):
+        continue
+    if is_spare(inst.getName()):
+        spare_flops += 1
+        if not tied_low(inst.findITerm("CLK")):
+            spare_clocked.append(inst.getName())
         continue
     flops += 1
     pin = inst.findITerm("CLK")
@@ -116,9 +130,14 @@ if untraced:
     for name, count in sorted(untraced.items()):
         print(f"    {count:>5}  {name}")
 
+groups, problems = spare_census((inst.getName(), inst.getMaster().getName()) for inst in block.getInsts())
+print(f"  spares: {census_figure(groups, problems)}")
+print(f"  spare flops: {spare_flops} of {SPARE_GROUPS}, {spare_flops - len(spare_clocked)} with the clock tied low, "
+      "left out of the share" + (f", clocked {' '.join(spare_clocked[:4])}" if spare_clocked else ""))
+
 share = 100.0 * gated / flops
-passed = share >= GATED_MIN_PCT and not untraced
+passed = share >= GATED_MIN_PCT and not untraced and not problems and spare_flops == SPARE_GROUPS and not spare_clocked
 print(f"gated_flops {share:.2f}% ({gated} of {flops} flops behind a clock gate), "
-      f"limit {GATED_MIN_PCT:.0f}%, {time.time() - started:.1f} s")
+      f"limit {GATED_MIN_PCT:.0f}%, spare flops {spare_flops} of {SPARE_GROUPS}, {time.time() - started:.1f} s")
 print(f"{'PASS' if passed else 'FAIL'} gated_flops")
 sys.exit(0 if passed else 1)

@@ -50,13 +50,14 @@ check-own:
 # and with the line given where the damage has one place.
 FAULT_DIR := $(OWN_DIR)/faults
 
+# A fourth argument names a further fault case of the same check.
 define own_fault
-	@$(2) > $(FAULT_DIR)/$(1).log 2>&1; status=$$?; \
-	  verdict=$$(grep -E '^(PASS|FAIL) $(1)' $(FAULT_DIR)/$(1).log | tail -n 1); \
-	  figure=$$(grep -E '^$(1) ' $(FAULT_DIR)/$(1).log | tail -n 1); \
-	  if [ -n '$(3)' ] && ! grep -qE '$(3)' $(FAULT_DIR)/$(1).log; then verdict="$$verdict, no line $(3)"; fi; \
-	  if [ $$status -eq 1 ] && [ "$$verdict" = "FAIL $(1)" ]; then echo "$(1) fault: $$figure"; \
-	  else echo "$(1) fault: not caught ($$verdict, exit $$status), see $(FAULT_DIR)/$(1).log"; exit 1; fi
+	@$(2) > $(FAULT_DIR)/$(or $(4),$(1)).log 2>&1; status=$$?; \
+	  verdict=$$(grep -E '^(PASS|FAIL) $(1)' $(FAULT_DIR)/$(or $(4),$(1)).log | tail -n 1); \
+	  figure=$$(grep -E '^$(1) ' $(FAULT_DIR)/$(or $(4),$(1)).log | tail -n 1); \
+	  if [ -n '$(3)' ] && ! grep -qE '$(3)' $(FAULT_DIR)/$(or $(4),$(1)).log; then verdict="$$verdict, no line $(3)"; fi; \
+	  if [ $$status -eq 1 ] && [ "$$verdict" = "FAIL $(1)" ]; then echo "$(or $(4),$(1)) fault: $$figure"; \
+	  else echo "$(or $(4),$(1)) fault: not caught ($$verdict, exit $$status), see $(FAULT_DIR)/$(or $(4),$(1)).log"; exit 1; fi
 endef
 
 define damage
@@ -77,6 +78,11 @@ check-own-faults: macro-views
 	$(call damage,scan_shift,$(PYTHON) tests/faults/scan_shift.py $(OWN_NETLIST) $(OWN_CHAINS) $(FAULT_DIR)/scan_shift.v)
 	$(call own_fault,scan_shift,$(PYTHON) checks/scan_shift.py $(FAULT_DIR)/scan_shift.v --chains $(OWN_CHAINS) \
 	  --out $(FAULT_DIR)/scan_shift,^  chain  5 .* [1-9][0-9]* wrong)
+	$(call damage,spare_group,$(OPENROAD_PYTHON) tests/faults/spare_cells.py -- $(OWN_DB) $(FAULT_DIR)/spare_group.odb)
+	$(call own_fault,gated_flops,$(OPENROAD_PYTHON) checks/gated_flops.py -- \
+	  $(FAULT_DIR)/spare_group.odb,spares: 24 of 25 spare groups.* groups 13 missing,spare_group_gated)
+	$(call own_fault,scan_shift,$(PYTHON) checks/scan_shift.py $(FAULT_DIR)/spare_group.odb --chains $(OWN_CHAINS) \
+	  --out $(FAULT_DIR)/spare_group_scan,spares: 24 of 25 spare groups.* groups 13 missing,spare_group_scan)
 	$(call damage,power_ratios,$(OPENROAD_PYTHON) tests/faults/power_ratios.py -- $(OWN_DB) $(FAULT_DIR)/power_ratios.v \
 	  $(FAULT_DIR)/power_ratios.odb)
 	$(call own_fault,power_ratios,$(PYTHON) checks/power_ratios.py $(FAULT_DIR)/power_ratios.odb \

@@ -8,6 +8,7 @@ import sys
 import time
 
 from cell_models import flavour_wrappers, kit_model_files, kit_ports, model_modules, rvt_twin, write_netlist
+from spares import census_figure, spare_census
 
 parser = argparse.ArgumentParser(description="scan shift through every chain of the stitched netlist")
 parser.add_argument("netlist", help="stitched netlist (.v), or a database (.odb) to write it from")
@@ -57,6 +58,15 @@ if missing:
     cannot_run(f"no model for {' '.join(missing)}")
 
 print(f"scan_shift on {netlist} with {arguments.chains}")
+
+# spare cells, whose flops stand off the chains
+spare_cells = [(name, master) for master, name in re.findall(r"^\s*(\w+)\s+\\?(spare_\w+)\s*\(", text, re.MULTILINE)]
+spare_groups, spare_problems = spare_census(spare_cells)
+chained = {flop.replace("\\", "") for chain in chains.values() for flop in chain["flops"]}
+stitched_spares = [name for name, _ in spare_cells if name in chained]
+spare_flops = sum(1 for kinds in spare_groups.values() if "flop" in kinds)
+print(f"  spares: {census_figure(spare_groups, spare_problems)}, {spare_flops - len(stitched_spares)} spare flops "
+      "off the chains" + (f", on a chain {' '.join(stitched_spares[:4])}" if stitched_spares else ""))
 
 # A scan output with two drivers reads unknown in the shift, so name them
 drivers = {index: [] for index in range(16)}
@@ -113,6 +123,8 @@ for index, length, checked, mismatches, first in results:
     if mismatches != "0" or checked == "0":
         failed += 1
 
-print(f"scan_shift {16 - failed} of 16 chains shift their pattern through, {time.time() - started:.1f} s")
-print(f"{'FAIL' if failed else 'PASS'} scan_shift")
-sys.exit(1 if failed else 0)
+spares_right = not spare_problems and not stitched_spares
+print(f"scan_shift {16 - failed} of 16 chains shift their pattern through, "
+      f"{len(spare_groups)} spare groups{'' if spares_right else ' with faults'}, {time.time() - started:.1f} s")
+print(f"{'PASS' if not failed and spares_right else 'FAIL'} scan_shift")
+sys.exit(0 if not failed and spares_right else 1)

@@ -1,6 +1,6 @@
 # Deliberate test fault. The database written here is damaged on purpose: every RVT logic cell
-# becomes its SLVT twin, far past the specification's SLVT share, and the SLVT check must fail
-# on it.
+# but the dont_touch spares becomes its SLVT twin, far past the specification's SLVT share, and
+# the SLVT check must fail on it.
 import re
 import sys
 
@@ -20,7 +20,7 @@ db = design.getDb()
 swapped = 0
 for inst in design.getBlock().getInsts():
     name = inst.getMaster().getName()
-    if not name.endswith("_ASAP7_75t_R") or re.match(r"^(TAPCELL|FILLER|DECAP)", name):
+    if not name.endswith("_ASAP7_75t_R") or re.match(r"^(TAPCELL|FILLER|DECAP)", name) or inst.isDoNotTouch():
         continue
     twin = db.findMaster(re.sub(r"_R$", "_SL", name))
     if twin is not None:
