@@ -391,8 +391,9 @@ Scan
 ----
 
 The block has full scan in 16 chains, which the flow stitches at placement. No
-chain changes clock. The four reset synchronizer flops are the only flops off
-the chains.
+chain changes clock. The four reset synchronizer flops and the 25 spare flops,
+whose clocks are tied low (Reedling-TMA specification, "Spare cells"), are the
+only flops off the chains.
 
 .. list-table:: Scan chains (run 17)
    :header-rows: 1

@@ -972,3 +972,101 @@ and length with the least such error when its pin's error exceeds
 or, for a pin inside the window, nearer by more than that tolerance. The timing
 ECO then sets each chain buffer's flavour as its last pass, once no other pass
 moves the registers.
+
+Spare cells
+~~~~~~~~~~~
+
+The layout holds 25 groups of spare cells, so that a logic fix found after the
+base layers are made can be wired in the metal layers alone. A group is nine
+RVT cells abutted in one row, 3.402 um long, named ``spare_NN_KIND`` with the
+group number ``NN`` from 01 to 25. The library has no 2:1 multiplexer, so an
+AO22 takes its place, with one of the group's inverters on the select.
+
+.. list-table:: Spare group
+   :header-rows: 1
+   :widths: 20 34 46
+
+   * - Kind
+     - Cell
+     - Connections
+   * - ``inv0``, ``inv1``
+     - ``INVx1_ASAP7_75t_R``
+     - Input on the tie net, output open
+   * - ``nand2``
+     - ``NAND2x1_ASAP7_75t_R``
+     - Inputs on the tie net, output open
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_R``
+     - Inputs on the tie net, output open
+   * - ``aoi21``
+     - ``AOI21x1_ASAP7_75t_R``
+     - Inputs on the tie net, output open
+   * - ``mux2``
+     - ``AO22x1_ASAP7_75t_R``
+     - Inputs on the tie net, output open
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_R``
+     - Input on the tie net, output open
+   * - ``flop``
+     - ``DFFHQNx1_ASAP7_75t_R``
+     - ``D`` and ``CLK`` on the tie net, ``QN`` open
+   * - ``tie``
+     - ``TIELOx1_ASAP7_75t_R``
+     - Drives the group's tie net ``spare_NN_tie_low``
+
+The spare cell stage runs between global placement and the scan stitch. It
+reads the macro positions from the database, aims each group at a point of its
+area, and puts it in the row position nearest that point where the whole group
+fits inside the area, clear of the 0.8 um macro halo, the keep-out, the taps and
+the other groups. The cells are ``LOCKED``, so detailed placement moves the
+other cells around them.
+
+.. list-table:: Spare group places
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Area
+     - Groups
+     - Aim
+   * - First trie channel
+     - 01 to 05
+     - The channel's middle, at 10, 30, 50, 70 and 90% of the core height
+   * - Second trie channel
+     - 06 to 10
+     - As in the first trie channel
+   * - Table channel
+     - 11 to 15
+     - As in the first trie channel
+   * - Middle band
+     - 16 to 21
+     - The band's middle, above the middle of each 256x128 macro column from
+       west to east
+   * - East gap, between the table cluster and the export queue
+     - 22 to 25
+     - The gap's middle, at 12.5, 37.5, 62.5 and 87.5% of the core height
+
+The logic cells, the tie cells and the tie nets carry the database's
+``dont_touch`` mark, which each stage reads back with the database, so no
+repair, sizing or buffering pass changes or removes them. Without it, the
+placement repair's one tie cell for each load would replace the 25 tie cells
+with 400, and the tree stage would remove the spare buffers as idle. The flops
+are left without the mark, since the tree builder stops on a ``dont_touch``
+flop. With their inputs tied they time no path, so no pass has cause to change
+them.
+
+The spare flop stands off the scan chains with its clock tied low. A flop on a
+chain would have to be the scan flop ``SDFHx1_ASAP7_75t_R``, which
+``DONT_USE_CELLS`` leaves to the scan stage, with its clock taken from a
+nearby gate. It would then be a sink of the tree, add a load to a gated branch
+and draw clock power whenever the gate opens, for a register that holds a
+constant. Tied, it draws only leakage. Signoff takes a tied clock pin as tied,
+not as an unclocked register, and its structure and equivalence checks pass
+with the spares in the netlist. A fix that uses a spare flop takes its clock
+from a nearby net and leaves the flop off the chains.
+
+The 225 spare cells leak 231 nW at SS (0.63 V, 100 C) with their inputs low,
+about 0.1% of the standard cells' leakage. The floorplan rules, the clock
+gating check and the scan shift check count the spare groups by name and fail
+when a cell is missing. The scan rules and the clock gating check leave the
+spare flops out of scan coverage and of the gated share, and fail when one is
+on a chain or clocked.

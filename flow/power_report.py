@@ -150,6 +150,9 @@ for workload in WORKLOADS:
             cannot_run(f"{row['instance']} ({row['cell']}) has no threshold flavour")
         sums["leakage"] += leakage
         sums[f"leakage {flavour.group(1)}"] += leakage
+        if re.match(r"^spare_\d+_", row["instance"]):
+            sums["spare leakage uw"] += 1000.0 * leakage
+            sums["spare cells"] += 1
     # report_power adds its groups in single precision, some 1e-5 of the total apart from these sums
     cells = sums["clock"] + sums["register"] + sums["combinational"] + sums["leakage"]
     tool_cells = groups["Total"][3] - groups["Macro"][3] - groups["Pad"][3]
@@ -204,6 +207,7 @@ for workload, value in (("idle", check_ratios.group(1)), ("quarter", check_ratio
 rows = [("Clock network", "clock")] + [(f"   {label}", f"clock {key}") for key, label in BRANCHES]
 rows += [("Registers", "register"), ("Combinational logic", "combinational"), ("Leakage", "leakage")]
 rows += [(f"   {flavour} cells", f"leakage {flavour}") for flavour in FLAVOURS]
+rows += [("   Spare cells (uW)", "spare leakage uw")]
 rows += [("Standard cells", "cells"), ("Macros, estimate", "macros"), ("Total", "total")]
 
 # table and CSV
@@ -235,7 +239,8 @@ lines += ["The clock network counts the internal and switching power of every ce
           "The clock trunk is the ungated root tree, the gate branches are the clock gates and every cell below "
           "them, and a macro clock branch is a cell whose clock reaches macro clock pins and no register. "
           "Registers, combinational logic and the clock network are dynamic power, and leakage is given for all "
-          "standard cells by threshold flavour.", ""]
+          "standard cells by threshold flavour. The spare cells row gives, in uW, the leakage of the "
+          f"{int(figures['full']['spare cells'])} spare cells, which the flavour rows include.", ""]
 lines += ["Macro power is an estimate. Each macro counts its figure for an access every cycle from the locked "
           f"limits ({', '.join(f'{macro} {macro_mw[macro]} mW' for macro in macros)}), scaled by the duty of its "
           "busiest enable in the workload's window. The Liberty views carry no macro power.", ""]
