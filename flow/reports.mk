@@ -25,3 +25,13 @@ timing-report:
 	@test $(POWER_LOAD) -nt $(FINAL_DB) -a $(POWER_LOAD) -nt $(FINAL_SPEF) || $(MAKE) --no-print-directory power-report
 	@$(PYTHON) flow/timing_report.py $(FINAL_DB) --spef $(FINAL_SPEF) --load $(POWER_LOAD) --sources $(SOURCES_CONFIG) \
 	  --clock-summary $(CLOCK_DIR)/summary.txt --out $(REPORTS_DIR) --jobs $(REPORT_JOBS)
+
+# hold buffers of the final database by the path each one pads, and the same paths without them
+HOLD_REPORT := $(REPORTS_DIR)/hold_classes.txt
+
+.PHONY: hold-report
+hold-report:
+	@mkdir -p $(REPORTS_DIR)
+	@HOLD_REPORT=$(HOLD_REPORT) $(OPENROAD_RUN) flow/hold_classes.tcl > $(REPORTS_DIR)/hold_classes.log 2>&1 \
+	  || { tail -20 $(REPORTS_DIR)/hold_classes.log; exit 1; }
+	@cat $(HOLD_REPORT)
