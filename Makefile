@@ -126,8 +126,9 @@ $(PLACE_STITCH_DB): $(PLACE_STITCH_DB).md5
 	$(call run,5_2_scan_stitch,$(OPENROAD_PYTHON) flow/scan_stitch.py)
 
 PLACE_INPUTS = $(PLACE_STITCH_DB) $(SDC_FILE) flow/libraries.tcl flow/parasitics.tcl flow/place_repair.tcl flow/mirroring.tcl \
-  flow/layout_picture.py
-PLACE_SETTINGS = $(DONT_USE_CELLS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(SETUP_MARGIN)
+  flow/fanout_trees.tcl flow/layout_picture.py
+PLACE_SETTINGS = $(DONT_USE_CELLS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(SETUP_MARGIN) $(FANOUT_TREE_DRIVERS) $(FANOUT_TREE_SLEW) \
+  $(MAX_FANOUT)
 
 $(PLACE_DB).md5: $(PLACE_STITCH_DB) FORCE
 	$(call content_stamp,$(PLACE_INPUTS),$(PLACE_SETTINGS))

@@ -33,6 +33,13 @@ export CLOCK_LAYERS ?= M4-M7
 export PLACE_DENSITY ?= 0.60
 export CELL_PAD ?= 0
 export SETUP_MARGIN ?= 0
+# The walker's way register picks the drain word's source way. Its two outputs and their
+# inverters load 351, 171, 176 and 98 pins, and repair at global route split the placer's branches
+# on them into chains, ten buffers and 536 ps of run 30's worst path. Each of these nets gets a
+# tree at placement instead, with leaves of at most MAX_FANOUT loads and every pin it drives under
+# FANOUT_TREE_SLEW (ps) on placement parasitics, for 80 ps on routed wire.
+export FANOUT_TREE_DRIVERS ?= u_table.u_walker.way*/QN
+export FANOUT_TREE_SLEW ?= 55
 
 # clock tree
 export CLOCK_WIRE_LAYER ?= M5

@@ -20,6 +20,12 @@ if {$unconstrained ne ""} {
 repair_tie_fanout TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_R/H
 
+# select trees ahead of repair, which leaves their marked cells and nets
+source $::env(FLOW_SCRIPTS)/fanout_trees.tcl
+foreach line [build_fanout_trees $::env(FANOUT_TREE_DRIVERS) $::env(MAX_FANOUT) $::env(FANOUT_TREE_SLEW)] {
+  puts $line
+}
+
 # electrical repair
 estimate_parasitics -placement
 buffer_ports
