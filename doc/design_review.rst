@@ -3,10 +3,13 @@ Design review
 
 The architecture plan was reviewed against the requirements before design work,
 in three independent readings: ordinary operation, limits and mode changes, and
-budgets. A second reading of the plan added cases 18 to 20, and the reading of
-the macro clock gates added cases 21 to 26. Each row gives the
-failing case, its severity, the fix now in the specification, and the bench run
-or flow run that covers it. Bench runs are named by their plusargs.
+budgets. A second reading of the plan added cases 18 to 20, the reading of the
+macro clock gates added cases 21 to 26, and the reading of the layout plan for
+Release 1.2 added cases 27 to 31. Each row gives the failing case, its
+severity, the fix now in the specification or, for cases 27 to 31, in the
+layout plan, and the bench run or flow run that covers it. Bench runs are named
+by their plusargs. Where a row names the release run, it is the run of Release
+1.2, which has not yet been made.
 
 .. list-table::
    :header-rows: 1
@@ -235,3 +238,65 @@ or flow run that covers it. Bench runs are named by their plusargs.
        ``test=read_stall`` and ``test=overflow`` with it. A late base in the
        lookup path fails every run on either model, because the two tokens of
        a traffic packet read each level in consecutive cycles.
+   * - 27
+     - Spare flops inserted before the tree with their inputs tied stand on
+       no chain and no clock. The scan coverage rule, 5,763 of 5,763 flops on
+       a chain, and the gated flop check then fail, and CI, which stops at
+       placement, has no spares for the rule that counts them.
+     - serious
+     - The spares are placed after global placement and before the stitch.
+       The specification ("Spare cells") keeps the spare flop off the chains
+       with its clock tied low, and the scan, gated flop and floorplan checks
+       name the spares.
+     - The floorplan rules ``spares.groups`` and ``scan.spares`` on CI's
+       placed database, and each of these checks failing on a database without
+       spare group 13 (``make check-floorplan-faults``, ``make
+       check-own-faults``).
+   * - 28
+     - A stitch ordered by leaf branch cannot run at placement, where only the
+       76 clock gates exist. A reorder after the tree would leave the scan
+       checks reading the placement's chain listing.
+     - serious
+     - The chains are stitched in clock gate order at placement and not
+       reordered after the tree, so the placement's chain listing stays the
+       last one written.
+     - Scan shift simulation on the final netlist (``make
+       check-scan-shift``), and the hold buffer class table in the release
+       run's record.
+   * - 29
+     - Faster clock cells throughout the tree. ``BUFx16f`` in SLVT leaks about
+       0.6 uW at SS and 100 C against 0.1 uW in LVT, so the tree's 674
+       buffers would add about 0.35 mW in every workload, and quarter-load
+       power would reach about 38.7% of a 12.2 mW full load.
+     - serious
+     - SLVT only on the trunk's few stages, the centre buffer and the trunk
+       leaves (``CLOCK_CENTRE_BUFFER`` and ``CLOCK_TRUNK_BUFFER``). Every tree
+       trial reports the power of all three workloads.
+     - Power of the three workloads in the release run (``make
+       power-report``, ``make check-power``).
+   * - 30
+     - One delay cell cannot stand in for the seven balance buffers, about
+       300 ps at SS, of the ungated registers on a root. Those registers, port
+       registers among them, would arrive about 90 ps early, past the 45.45 ps
+       bound on port skew, and drift further at FF.
+     - serious
+     - The ungated registers hang on leaf buffers of their own under the
+       trunk leaves near them, and ``balance_branches`` balances them against
+       the gated branches. Branches with port registers are balanced at SS and
+       at FF.
+     - ``make report-clocks`` at SS and FF and signoff's port skew, in the
+       release run.
+   * - 31
+     - Way-select flops duplicated in the RTL are merged again by synthesis's
+       register merging, and the chain of repair buffers on the select comes
+       back.
+     - serious
+     - A fanout tree built for the select's loads is preferred over duplicated
+       flops, and the RTL is unchanged.
+     - The worst setup paths at SS in the release run's record, and the
+       synthesis cell listing.
+
+The same reading also asked, as minor points, that spare groups stand only
+where the rows can hold them, that the macro clock window be held at SS and FF,
+that the select's hold be repaired at its load pins, and that the integration
+notes give the new clock latency.
