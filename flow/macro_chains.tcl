@@ -98,16 +98,18 @@ proc tap_distance {tap iterm} {
   return [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
-# ungated taps within MACRO_CLOCK_TAP_RADIUS of a pin, or every tap when none is so near
+# Ungated taps within MACRO_CLOCK_TAP_RADIUS of a pin, or within 20 um more than the nearest tap
+# where none is so near. Chosen among every tap, the table's way 1 took its gate from the root net
+# beside the clock pin, 190 um from the macro, and the gate's enable kept 0.5 ps of setup.
 proc nearby_taps {root iterm} {
+  set all [clock_taps $root]
+  set nearest [tcl::mathfunc::min {*}[lmap tap $all {tap_distance $tap $iterm}]]
+  set radius [expr {max($::env(MACRO_CLOCK_TAP_RADIUS), $nearest + 20.0)}]
   set taps {}
-  foreach tap [clock_taps $root] {
-    if {[tap_distance $tap $iterm] <= $::env(MACRO_CLOCK_TAP_RADIUS)} {
+  foreach tap $all {
+    if {[tap_distance $tap $iterm] <= $radius} {
       lappend taps $tap
     }
-  }
-  if {![llength $taps]} {
-    set taps [clock_taps $root]
   }
   return $taps
 }
