@@ -80,7 +80,7 @@ SEQUENTIAL_MODELS = {
                         "always @(posedge CLK or negedge RESETN or negedge SETN)\n"
                         "    if (!RESETN)\n      QN <= 1'b1;\n    else if (!SETN)\n      QN <= 1'b0;\n"
                         "    else\n      QN <= ~D;"),
-    r"^ICGx\d_": ("(GCLK, ENA, SE, CLK)", "output GCLK;\n  input ENA, SE, CLK;\n  reg enable_latch;",
+    r"^ICGx\d+(p\d+)?(DC)?_": ("(GCLK, ENA, SE, CLK)", "output GCLK;\n  input ENA, SE, CLK;\n  reg enable_latch;",
                   "always @(CLK or ENA or SE)\n    if (!CLK)\n      enable_latch = ENA | SE;\n"
                   "  assign GCLK = CLK & enable_latch;"),
 }

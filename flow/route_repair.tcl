@@ -245,7 +245,7 @@ foreach net [$block getNets] {
 puts [clock_summary]
 
 set cells_before_hold [llength [[ord::get_db_block] getInsts]]
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN)
 set hold_buffers [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before_hold}]
 detailed_placement
 set setup_after [worst_slack -corner slow -max]
