@@ -32,7 +32,8 @@ every figure of the stage reports equals run 29's. The finish stage read::
     utilization_pct 54.1
     cells 35729
 
-Route repair added 621 hold buffers and hung 8 macro clock chains again. The
+The tree stage added 2,413 hold buffers, global route 2,180 and route repair
+621, 5,214 in all (``make hold-report``). Route repair also hung 8 macro clock chains again. The
 timing ECO began with every macro clock lead inside the window, changed 11
 chain buffers, 8 cells on setup paths and 12 clock buffers for hold, and moved
 3,514 logic cells to a slower flavour in its leakage pass.

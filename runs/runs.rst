@@ -5,7 +5,9 @@ Each row is one flow run that decided something. Timing is at SS for setup and
 FF for hold, with ideal clocks before the tree. It is the flow SDC's up to the
 detailed route, and signoff's in the func and shift modes where the row says
 so. Insertion is the mean register arrival of ``clk`` at SS from the tree
-stage's report, and hold buffers are those the tree stage added. Cells counts
+stage's report. Hold buffers are those the tree stage added, and for runs
+that reached later stages those that global route and route repair added, as
+``make hold-report`` counts them by name in each stage's database. Cells counts
 the placed standard cells without taps and filler.
 
 .. list-table::
@@ -330,7 +332,7 @@ the placed standard cells without taps and filler.
      - 0.0
      - -1.8 (signoff)
      - 478.3
-     - 2,413, and 609 at route repair
+     - 2,413, 2,180 at global route and 609 at route repair, 5,202 in all
      - 0
      - 0 (router, signoff DRC)
      - 35,712
@@ -366,7 +368,7 @@ the placed standard cells without taps and filler.
      - 0.0
      - +8.0 (signoff)
      - run 26's tree
-     - run 26's, and 621 at route repair
+     - run 26's 2,413 and 2,180, and 621 at route repair, 5,214 in all
      - 0
      - 0 (router)
      - 35,729
@@ -378,7 +380,7 @@ the placed standard cells without taps and filler.
      - 0.0
      - +8.0 (signoff)
      - 478.3
-     - 2,413, and 621 at route repair
+     - 2,413, 2,180 at global route and 621 at route repair, 5,214 in all
      - 0
      - 0 (router, signoff DRC)
      - 35,729
