@@ -83,7 +83,7 @@ proc tree_buffer {name place pins} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster [lindex $::tree_buffer_sizes 0]_ASAP7_75t_$::tree_flavour]
   set buffer [odb::dbInst_create $block $master $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   [$buffer findITerm A] connect [[lindex $pins 0] getNet]
   [$buffer findITerm Y] connect $output
   foreach iterm $pins {
