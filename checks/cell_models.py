@@ -80,8 +80,10 @@ SEQUENTIAL_MODELS = {
                         "always @(posedge CLK or negedge RESETN or negedge SETN)\n"
                         "    if (!RESETN)\n      QN <= 1'b1;\n    else if (!SETN)\n      QN <= 1'b0;\n"
                         "    else\n      QN <= ~D;"),
+    # The latch assigns without blocking: with a blocking one and some 60 gates on the root clock,
+    # Verilator 5.046 stopped with an internal error in V3Localize at the bench's clock.
     r"^ICGx\d+(p\d+)?(DC)?_": ("(GCLK, ENA, SE, CLK)", "output GCLK;\n  input ENA, SE, CLK;\n  reg enable_latch;",
-                  "always @(CLK or ENA or SE)\n    if (!CLK)\n      enable_latch = ENA | SE;\n"
+                  "always @(CLK or ENA or SE)\n    if (!CLK)\n      enable_latch <= ENA | SE;\n"
                   "  assign GCLK = CLK & enable_latch;"),
 }
 

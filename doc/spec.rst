@@ -884,68 +884,71 @@ The worst rail at 1.25 times full load is one point, 6.3 mV, under the limit.
 Clock tree
 ~~~~~~~~~~
 
+The flow builds the tree itself from the floorplan, without the tree builder.
 Each clock port drives a root buffer (``BUFx16f_ASAP7_75t_L``) at the core edge
 beside its pin. The ``clk`` pin is at mid-height on the west edge and the
 ``host_clk`` pin on the east edge, below the export queue. Every clock gate is
 moved to the centroid of the pins that it clocks and given the
 ``ICGx3_ASAP7_75t_R`` cell in place of the wrapper's ``ICGx1_ASAP7_75t_R``.
-The tree builder then buffers the root net and each gated net on its own. A
-branch under two gate levels therefore arrives later than one under a single
-level, and ungated registers arrive earliest.
 
-Branches are balanced from the top down. A gate that clocks other gates first
-takes the delay that all the branches below it share, which keeps that gate's
-clock, and so its enable's timing, with its registers. Each branch then takes at
-its head the ``BUFx4_ASAP7_75t_R`` buffers it still lacks, until its registers'
-mean arrival is within 15 ps (``CLOCK_BALANCE_TOLERANCE``) of the latest
-branch's.
+Below each gate, the registers are split at the median of the longer side of
+their box until each cluster holds at most 30 registers within 40 um
+(``CLOCK_CLUSTER_SIZE``, ``CLOCK_CLUSTER_DIAMETER``). Each cluster gets a leaf
+buffer (``BUFx16f_ASAP7_75t_L``) at its centroid, driven by the gate. A gate
+with more than four loads becomes ``ICGx5_ASAP7_75t_R``, whose clock pin loads
+2.1 fF where ``ICGx8DC_ASAP7_75t_R``'s loads 5.6 fF. The ungated
+registers on a root are clustered the same way.
 
-The deepest branch passes the root buffer, three levels of the root tree, a
-cluster gate, two buffer levels, a leaf gate and two more buffer levels, about
-ten stages. At 35 to 45 ps a stage at SS (0.63 V, 100 C) that is 350 to 450 ps,
-so the insertion budget is about 400 ps at SS. The first full pass reached 494
-to 525 ps. The SDC derates cells and nets by 0.95 and 1.05, so the part of the
-clock path that launch and capture do not share costs about a tenth of itself
-in setup, and again in hold. For registers whose branches part near the root,
-each 100 ps of insertion costs about 10 ps of setup and 10 ps of hold.
+Each root buffer drives a centre buffer (``BUFx24_ASAP7_75t_SL``), which drives
+the trunk leaves (``BUFx16f_ASAP7_75t_SL``). A trunk leaf takes at most 12 of
+the root's loads, gates, macro gates and the ungated registers' leaf buffers,
+within 110 um (``CLOCK_TRUNK_FANOUT``, ``CLOCK_TRUNK_DIAMETER``). At 70 um the
+centre drove 14 trunk leaves over 131 fF, and the trunk stage took about 100 ps
+at SS. These few cells carry every branch, so they alone are SLVT. SLVT on the
+whole tree would raise leakage in every workload, since an SLVT ``BUFx16f``
+leaks about six times as much as an LVT one at SS and 100 C.
+
+Since the leaf gates take the ungated clock ("Clock gating"), no branch passes
+two gates. The deepest branch passes the root buffer, the centre buffer, a
+trunk leaf, a gate and a leaf buffer, five stages, where the release 1.1 tree
+passed the root buffer, three levels of the root tree, a cluster gate, two
+buffer levels, a leaf gate and two more buffer levels.
+
+Branches are balanced from the top down. Each branch takes at its head the
+``BUFx4_ASAP7_75t_R`` buffers it still lacks, until its registers' mean arrival
+is within 15 ps (``CLOCK_BALANCE_TOLERANCE``) of the latest branch's. The head
+of a gated branch is its gate's clock pin, and the head of an ungated one is
+its leaf buffer's input. The ungated registers, which wait one gate stage for
+the gated branches, therefore take a short chain of balance buffers below a
+trunk leaf near them.
+
+The SDC derates cells and nets by 0.95 and 1.05, so the part of the clock path
+that launch and capture do not share costs about a tenth of itself in setup,
+and again in hold. For registers whose branches part near the root, each
+100 ps of insertion costs about 10 ps of setup and 10 ps of hold.
 
 The skew budget is 50 ps among one clock's registers, apart from the deliberate
 offsets given to port registers and to the launching registers of short setup
 paths. Registers on port paths are moved up their branch until they arrive
-within 30 ps of their clock's mean arrival (``PORT_SKEW_TOLERANCE``). Signoff
-bounds their skew at 5% of the period, 45.45 ps on ``clk``, so 15 ps is left for
+within 25 ps of their clock's mean arrival (``PORT_SKEW_TOLERANCE``). Signoff
+bounds their skew at 5% of the period, 45.45 ps on ``clk``, so 20 ps is left for
 the routed tree to differ from the placed estimate.
 
-.. list-table:: Core clock budget at SS
-   :header-rows: 1
-   :widths: 60 40
-
-   * - Item
-     - Figure
-   * - Period
-     - 909 ps
-   * - Setup uncertainty
-     - 27.3 ps
-   * - Derate on 400 ps of unshared insertion
-     - About 40 ps
-   * - Skew between two registers, at most
-     - 50 ps
-   * - Left for the slowest register-to-register path
-     - About 790 ps
+CLOCK_BUDGET_TABLE
 
 A hold path must cover the 8 ps hold uncertainty, the derate's share of the
-unshared clock, at most 40 ps and less at FF, where the same stages are faster,
-and the amount by which the capturing register's clock follows the launching
-one's. Between branches balanced to within 15 ps that is at most 63 ps, and at
-the edge of the skew budget 98 ps. Hold repair adds delay where a path is
-shorter.
+unshared clock, and the amount by which the capturing register's clock follows
+the launching one's. Hold repair adds delay where a path is shorter. The scan
+chains follow the clock gates ("Scan chains"), so that a shift path joins two
+registers of one gate except where a chain passes from one gate to the next.
 
 Macro clocks
 ~~~~~~~~~~~~
 
 Each macro clock pin arrives 20 to 40 ps before the registers it talks to
 (``MACRO_CLOCK_LEAD``), at SS and at FF, through a short chain from its gate.
-The gate stands by a tap of the ungated tree within 60 um of the pin, and the
+The gate stands by a tap of the ungated tree within 60 um of the pin, or,
+where none lies so near, by one within 20 um more than the nearest, and the
 chain has up to eight buffers. No delay chain runs across the block. The macros
 need 50 ps of hold on every input, and the lead takes 20 to 40 ps off it, so a
 register-to-macro path must cover only 18 to 38 ps with the hold uncertainty,
@@ -972,6 +975,24 @@ and length with the least such error when its pin's error exceeds
 or, for a pin inside the window, nearer by more than that tolerance. The timing
 ECO then sets each chain buffer's flavour as its last pass, once no other pass
 moves the registers.
+
+Scan chains
+~~~~~~~~~~~
+
+The flow stitches 16 chains after global placement, 15 on ``clk`` and chain 15
+alone on ``host_clk``, each of 292 to 365 flops. Each chain passes its flops'
+inverted outputs to the next flop's scan input. The flops are grouped by the
+clock gate that clocks them, and a gate's group stays whole on its chain.
+Within a group the chain walks a serpentine over the group's own box, from the
+corner nearest the previous group's last flop, and groups follow each other
+nearest first. A shift path therefore joins two registers under one gate,
+whose clocks differ by the spread among that gate's leaf buffers, except at the
+60 points where a chain passes from one gate's group to the next. In release
+1.1 the chains followed location alone, and 2,948 of the final database's 5,214
+hold buffers drove nothing but scan inputs. A chain's first and last flops sit
+on branches of the clock's usual gate depth, since signoff bounds the port
+registers' skew. A synchronizer's first stage stands directly ahead of its
+second and never ends a chain, and the spare flops stay off the chains.
 
 Spare cells
 ~~~~~~~~~~~

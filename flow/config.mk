@@ -56,9 +56,11 @@ export CLOCK_TRUNK_DIAMETER ?= 110
 export CLOCK_LEAF_BUFFER ?= BUFx16f_ASAP7_75t_L
 export CLOCK_CLUSTER_SIZE ?= 30
 export CLOCK_CLUSTER_DIAMETER ?= 40
-# a gate with more loads than this, leaf buffers and gates, takes the strong cell
+# A gate with more loads than this takes the strong cell. ICGx8DC's clock pin loads 5.6 fF against
+# 2.1 fF on ICGx5, and with the leaf gates on the ungated clock it put idle power at 10.8% of full
+# load on tree-stage estimates.
 export CLOCK_GATE_LOADS ?= 4
-export CLOCK_STRONG_GATE_CELL ?= ICGx8DC_ASAP7_75t_R
+export CLOCK_STRONG_GATE_CELL ?= ICGx5_ASAP7_75t_R
 # Every clock gate drives a subtree. At x1 the two gate levels of the deepest branches took 90 ps
 # more insertion delay than at x3.
 export CLOCK_GATE_CELL ?= ICGx3_ASAP7_75t_R
