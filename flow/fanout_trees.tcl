@@ -212,6 +212,9 @@ proc build_fanout_trees {drivers leaf_loads slew_limit} {
     }
   }
 
+  # supply pins before dont_touch, which global_connect skips
+  global_connect
+
   set report [list "fanout trees replace $removed placement buffers"]
   foreach tree $trees {
     lassign $tree name loads leaves branches root near

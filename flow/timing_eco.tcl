@@ -8,6 +8,13 @@ source $::env(FLOW_SCRIPTS)/clock_arrivals.tcl
 source $::env(FLOW_SCRIPTS)/clock_tuning.tcl
 set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
 
+# The select trees are dont_touch so that repair keeps their shape. Their flavours may change here.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match fanout_tree_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
+
 # Parasitics of the routed wires, extracted in a session of their own. Every edit below keeps the
 # layout, so they hold to the end. After many swaps the timer's incremental slacks were seen far
 # off a fresh reading of the same database (-1696.5 ps against +6.3 ps). Each pass starts from the
