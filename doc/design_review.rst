@@ -4,9 +4,10 @@ Design review
 The architecture plan was reviewed against the requirements before design work,
 in three independent readings: ordinary operation, limits and mode changes, and
 budgets. A second reading of the plan added cases 18 to 20, the reading of the
-macro clock gates added cases 21 to 26, and the reading of the layout plan for
-Release 1.2 added cases 27 to 31. Each row gives the failing case, its
-severity, the fix now in the specification or, for cases 27 to 31, in the
+macro clock gates added cases 21 to 26, the reading of the layout plan for
+Release 1.2 added cases 27 to 31, and the reading of the gate merge added case
+32 and the export write side's part of its fix. Each row gives the failing case,
+its severity, the fix now in the specification or, for cases 27 to 31, in the
 layout plan, and the bench run or flow run that covers it. Bench runs are named
 by their plusargs. Where a row names the release run, it is the run of Release
 1.2, which has not yet been made.
@@ -295,8 +296,31 @@ by their plusargs. Where a row names the release run, it is the run of Release
        flops, and the RTL is unchanged.
      - The worst setup paths at SS in the release run's record, and the
        synthesis cell listing.
+   * - 32
+     - The deepest branches of the Release 1.2 tree pass two clock gates in
+       series, a cluster gate whose output clocks leaf gates and then the leaf
+       gate. At the tree stage on placement parasitics the latest branch
+       spends 206 ps at SS in its two gates, and the insertion of ``clk`` is
+       432.9 ps, over the budget of about 400 ps and the plan's 340 ps.
+     - serious
+     - Each leaf gate takes the ungated clock, and its enable is the cluster
+       gate's enable ANDed with its own, which passes the same edges as the
+       two gates in series. The export write side takes no AND, since its
+       leaf enables lie term by term within its cluster enable. The cluster
+       gates keep the registers they clock directly. A trial on the same
+       placement gave an insertion of 326.7 ps and a spread of 41.6 ps.
+     - Every bench run passes with its log unchanged, and each unit asserts that
+       a leaf's own enable is high only when its cluster enable is. Signoff's
+       mutants catch 29 of 30, and 18 of 20 control mutants, as before. ``make
+       check-sram-enables`` gives the same enable counts and no violation.
+       ``make check-gated`` on the synthesized netlist counts 5,678 of 5,767
+       flops behind a gate, 98.46% as before, and none behind two gates. It
+       fails there only on the spare cells, which placement adds. The flow's
+       tree stage gives an insertion of 334.2 ps against 437.6 ps before, and a
+       spread of 83.2 ps against 76.2 ps. Leaf enable timing after route and
+       idle power are left to the release run.
 
-The same reading also asked, as minor points, that spare groups stand only
-where the rows can hold them, that the macro clock window be held at SS and FF,
-that the select's hold be repaired at its load pins, and that the integration
-notes give the new clock latency.
+The reading of the layout plan also asked, as minor points, that spare groups
+stand only where the rows can hold them, that the macro clock window be held at
+SS and FF, that the select's hold be repaired at its load pins, and that the
+integration notes give the new clock latency.

@@ -138,7 +138,9 @@ The SRAM's enable is high only in a cycle with a read or a write. ``busy`` is
 high when either stage holds a valid token. The two valid bits run on the
 cluster clock. Each stage's data registers have a leaf gate enabled by the valid
 flop one stage upstream, because at a quarter of the descriptor rate every
-cluster holds a token in every cycle and its cluster gate never closes.
+cluster holds a token in every cycle and its cluster gate never closes. The
+leaf gates take ``clk`` with the trie cluster's enable ANDed in, as "Clock
+gating" describes.
 
 Timing budget. The SRAM gives data 218 ps after its clock. The count stage
 leaves about 300 ps after the four 16-bit counts. The read stage adds five small
@@ -402,6 +404,36 @@ have their own leaf gate. The synchronized reset is ORed into every cluster and
 leaf gate enable so that a gated register sees its reset. A gated register is
 clocked in every cycle in which its value would change without the gate, so
 gating never changes behaviour.
+
+A cluster gate clocks only the registers of its cluster that have no leaf gate,
+such as the valid bits and the control flops. Every leaf gate takes its domain's
+ungated clock, and the enable of a leaf gate in a cluster is the cluster gate's
+enable ANDed with the leaf's own, reset term included. A gate latches its enable
+while the clock is low, so two gates in series, which latch in the same low
+phase, pass an edge exactly when the AND of their enables is high. The leaf gate
+alone therefore passes the edges it passed behind the cluster gate. The reset is
+not ORed in after the AND, because the cluster enables take the reset through a
+flop and may be low in the first cycle of a reset, in which the gates in series
+passed no edge. The export write side has no AND, since every term of its leaf
+enables is a term of its cluster enable in the same cycle. Each unit asserts at
+every edge outside reset that a leaf's own enable is high only when its cluster
+enable is.
+
+The leaf gates take the ungated clock so that the deepest branches pass one gate
+stage and not two. In the Release 1.2 tree at the tree stage, on placement
+parasitics at SS, the latest branch spent 206 ps in its two gates, the trie
+cluster gate ``u_trie_gate[1].u_gate`` and the leaf gate
+``u_trie_level[4].u_level.u_read_gate``, and the insertion of ``clk`` was
+432.9 ps. A trial on the same placement, with every leaf gate's clock pin moved
+to its cluster gate's own clock, gave an insertion of 326.7 ps and a spread of
+41.6 ps, within the Release 1.2 aims of 340 and 50 ps. The flow's own tree
+stage, run on the RTL before and after the change, gave a mean register arrival
+of 437.6 and 334.2 ps at SS, and 76.2 and 83.2 ps between the earliest and the
+latest register, so the spread is still to be brought down. The cost is one AND
+more on each leaf enable, and a cluster enable that now runs to the leaf gates
+of its cluster. The clock gating checks of timing repair and sign-off time these
+enables. The 48 leaf gates and the clock wires and buffers to them also see
+every edge of ``clk`` while their cluster is idle, which adds to idle power.
 
 Every macro clock pin has its own gate, 16 in all, one for each trie level's
 SRAM, one for each table way, and one for each of the ``write_clk`` and
@@ -890,24 +922,25 @@ beside its pin. The ``clk`` pin is at mid-height on the west edge and the
 moved to the centroid of the pins that it clocks and given the
 ``ICGx3_ASAP7_75t_R`` cell in place of the wrapper's ``ICGx1_ASAP7_75t_R``.
 The tree builder then buffers the root net and each gated net on its own. A
-branch under two gate levels therefore arrives later than one under a single
-level, and ungated registers arrive earliest.
+gated branch therefore arrives later than an ungated one. No gate's clock
+passes another gate, since the leaf gates take the ungated clock ("Clock
+gating").
 
-Branches are balanced from the top down. A gate that clocks other gates first
-takes the delay that all the branches below it share, which keeps that gate's
-clock, and so its enable's timing, with its registers. Each branch then takes at
-its head the ``BUFx4_ASAP7_75t_R`` buffers it still lacks, until its registers'
-mean arrival is within 15 ps (``CLOCK_BALANCE_TOLERANCE``) of the latest
-branch's.
+Each branch takes at its head the ``BUFx4_ASAP7_75t_R`` buffers it still
+lacks, until its registers' mean arrival is within 15 ps
+(``CLOCK_BALANCE_TOLERANCE``) of the latest branch's. The head of a gated branch
+is its gate's clock pin, which keeps the gate's clock, and so its enable's
+timing, with its registers.
 
-The deepest branch passes the root buffer, three levels of the root tree, a
-cluster gate, two buffer levels, a leaf gate and two more buffer levels, about
-ten stages. At 35 to 45 ps a stage at SS (0.63 V, 100 C) that is 350 to 450 ps,
-so the insertion budget is about 400 ps at SS. The first full pass reached 494
-to 525 ps. The SDC derates cells and nets by 0.95 and 1.05, so the part of the
-clock path that launch and capture do not share costs about a tenth of itself
-in setup, and again in hold. For registers whose branches part near the root,
-each 100 ps of insertion costs about 10 ps of setup and 10 ps of hold.
+The budget was set when the deepest branch passed the root buffer, three levels
+of the root tree, a cluster gate, two buffer levels, a leaf gate and two more
+buffer levels, about ten stages. At 35 to 45 ps a stage at SS (0.63 V, 100 C)
+that is 350 to 450 ps, so the insertion budget is about 400 ps at SS. The first
+full pass reached 494 to 525 ps. The SDC derates cells and nets by 0.95 and
+1.05, so the part of the clock path that launch and capture do not share costs
+about a tenth of itself in setup, and again in hold. For registers whose
+branches part near the root, each 100 ps of insertion costs about 10 ps of setup
+and 10 ps of hold.
 
 The skew budget is 50 ps among one clock's registers, apart from the deliberate
 offsets given to port registers and to the launching registers of short setup

@@ -30,6 +30,8 @@ module agg_hash
     gate_enable <= reset | upstream_busy | token_in.valid | held;
   end
 
+  // The leaf gates below take clk and AND this enable into their own, which
+  // passes the same edges as a gate on cluster_clk with one gate stage fewer.
   clock_gate u_cluster_gate (
     .clk        (clk),
     .enable     (gate_enable),
@@ -55,8 +57,8 @@ module agg_hash
   logic [15:0] length;
 
   clock_gate u_first_gate (
-    .clk        (cluster_clk),
-    .enable     (first_token | reset),
+    .clk        (clk),
+    .enable     (gate_enable & (first_token | reset)),
     .test_enable(scan_en),
     .gated_clk  (first_clk)
   );
@@ -77,8 +79,8 @@ module agg_hash
   logic [127:0] payload;
 
   clock_gate u_config_gate (
-    .clk        (cluster_clk),
-    .enable     (config_token | reset),
+    .clk        (clk),
+    .enable     (gate_enable & (config_token | reset)),
     .test_enable(scan_en),
     .gated_clk  (config_clk)
   );
@@ -100,8 +102,8 @@ module agg_hash
   assign lookup = operation == OP_LOOKUP;
 
   clock_gate u_pair_gate (
-    .clk        (cluster_clk),
-    .enable     (held | reset),
+    .clk        (clk),
+    .enable     (gate_enable & (held | reset)),
     .test_enable(scan_en),
     .gated_clk  (pair_clk)
   );
@@ -148,5 +150,14 @@ module agg_hash
   assign request_out.address = address;
   assign request_out.tag = tag;
   assign request_out.payload = payload;
+
+  // each leaf enable lies within the cluster enable
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!first_token || gate_enable);
+      assert (!config_token || gate_enable);
+      assert (!held || gate_enable);
+    end
+  end
 
 endmodule

@@ -97,6 +97,8 @@ module agg_table
                    | t2_valid | t3_valid | t4_response;
   end
 
+  // The leaf gates below take clk and AND this enable into their own, which
+  // passes the same edges as a gate on cluster_clk with one gate stage fewer.
   clock_gate u_cluster_gate (
     .clk        (clk),
     .enable     (gate_enable),
@@ -134,8 +136,8 @@ module agg_table
   logic [15:0]  request_length;
 
   clock_gate u_fields_gate (
-    .clk        (cluster_clk),
-    .enable     (request_in.valid | reset),
+    .clk        (clk),
+    .enable     (gate_enable & (request_in.valid | reset)),
     .test_enable(scan_en),
     .gated_clk  (fields_clk)
   );
@@ -154,8 +156,8 @@ module agg_table
   logic [127:0] request_data;
 
   clock_gate u_config_gate (
-    .clk        (cluster_clk),
-    .enable     (request_config | reset),
+    .clk        (clk),
+    .enable     (gate_enable & (request_config | reset)),
     .test_enable(scan_en),
     .gated_clk  (config_clk)
   );
@@ -336,8 +338,8 @@ module agg_table
   logic [127:0] entry;
 
   clock_gate u_entry_gate (
-    .clk        (cluster_clk),
-    .enable     (t2_valid | reset),
+    .clk        (clk),
+    .enable     (gate_enable & (t2_valid | reset)),
     .test_enable(scan_en),
     .gated_clk  (entry_clk)
   );
@@ -435,8 +437,8 @@ module agg_table
   logic write_clk;
 
   clock_gate u_write_gate (
-    .clk        (cluster_clk),
-    .enable     (t3_valid | reset),
+    .clk        (clk),
+    .enable     (gate_enable & (t3_valid | reset)),
     .test_enable(scan_en),
     .gated_clk  (write_clk)
   );
@@ -453,8 +455,8 @@ module agg_table
   logic [15:0] response_tag;
 
   clock_gate u_header_gate (
-    .clk        (cluster_clk),
-    .enable     (t3_response | reset),
+    .clk        (clk),
+    .enable     (gate_enable & (t3_response | reset)),
     .test_enable(scan_en),
     .gated_clk  (header_clk)
   );
@@ -509,6 +511,7 @@ module agg_table
   ) u_walker (
     .clk               (clk),
     .cluster_clk       (cluster_clk),
+    .cluster_enable    (gate_enable),
     .reset             (reset),
     .scan_en           (scan_en),
     .phase_b           (phase_b),
@@ -534,5 +537,16 @@ module agg_table
     .overrun_event     (overrun_event),
     .marker_event      (marker_event)
   );
+
+  // each leaf enable lies within the cluster enable
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!request_in.valid || gate_enable);
+      assert (!request_config || gate_enable);
+      assert (!t2_valid || gate_enable);
+      assert (!t3_valid || gate_enable);
+      assert (!t3_response || gate_enable);
+    end
+  end
 
 endmodule

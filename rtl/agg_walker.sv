@@ -5,6 +5,7 @@ module agg_walker
 ) (
   input  logic            clk,
   input  logic            cluster_clk,
+  input  logic            cluster_enable,
   input  logic            reset,
   input  logic            scan_en,
   input  logic            phase_b,
@@ -274,8 +275,8 @@ module agg_walker
   logic word_clk;
 
   clock_gate u_word_gate (
-    .clk        (cluster_clk),
-    .enable     ((state == WALK_CHECK) | marker_make | reset),
+    .clk        (clk),
+    .enable     (cluster_enable & ((state == WALK_CHECK) | marker_make | reset)),
     .test_enable(scan_en),
     .gated_clk  (word_clk)
   );
@@ -292,6 +293,13 @@ module agg_walker
   always_ff @(posedge cluster_clk) begin
     if (!reset && !clear_busy && walker_set_next != walker_set) begin
       assert (state == WALK_NEXT && !keep_entry);
+    end
+  end
+
+  // each leaf enable lies within the cluster enable
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!((state == WALK_CHECK) | marker_make) || cluster_enable);
     end
   end
 

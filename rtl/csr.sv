@@ -114,6 +114,8 @@ module csr
                     | discard_marker_event | prescale_wrap | drain_start_next;
   end
 
+  // The leaf gates below take clk and AND this enable into their own, which
+  // passes the same edges as a gate on cluster_clk with one gate stage fewer.
   clock_gate u_cluster_gate (
     .clk        (clk),
     .enable     (cluster_enable),
@@ -154,8 +156,8 @@ module csr
   logic        write_high_clk;
 
   clock_gate u_drain_interval_gate (
-    .clk        (cluster_clk),
-    .enable     (reset | drain_interval_load),
+    .clk        (clk),
+    .enable     (cluster_enable & (reset | drain_interval_load)),
     .test_enable(scan_en),
     .gated_clk  (drain_interval_clk)
   );
@@ -169,8 +171,8 @@ module csr
   end
 
   clock_gate u_time_prescale_gate (
-    .clk        (cluster_clk),
-    .enable     (reset | time_prescale_load),
+    .clk        (clk),
+    .enable     (cluster_enable & (reset | time_prescale_load)),
     .test_enable(scan_en),
     .gated_clk  (time_prescale_clk)
   );
@@ -184,8 +186,8 @@ module csr
   end
 
   clock_gate u_write_high_gate (
-    .clk        (cluster_clk),
-    .enable     (reset | write_high_load),
+    .clk        (clk),
+    .enable     (cluster_enable & (reset | write_high_load)),
     .test_enable(scan_en),
     .gated_clk  (write_high_clk)
   );
@@ -202,8 +204,8 @@ module csr
   logic timestamp_clk;
 
   clock_gate u_timestamp_gate (
-    .clk        (cluster_clk),
-    .enable     (reset | tick),
+    .clk        (clk),
+    .enable     (cluster_enable & (reset | tick)),
     .test_enable(scan_en),
     .gated_clk  (timestamp_clk)
   );
@@ -229,8 +231,8 @@ module csr
   assign timer_due = timer_counting & (drain_interval != '0) & (interval_next >= {1'b0, drain_interval});
 
   clock_gate u_interval_gate (
-    .clk        (cluster_clk),
-    .enable     (reset | tick | marker_seen),
+    .clk        (clk),
+    .enable     (cluster_enable & (reset | tick | marker_seen)),
     .test_enable(scan_en),
     .gated_clk  (interval_clk)
   );
@@ -240,6 +242,17 @@ module csr
       interval_count <= '0;
     end else if (timer_counting) begin
       interval_count <= interval_next[23:0];
+    end
+  end
+
+  // each leaf enable lies within the cluster enable
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!drain_interval_load || cluster_enable);
+      assert (!time_prescale_load || cluster_enable);
+      assert (!write_high_load || cluster_enable);
+      assert (!tick || cluster_enable);
+      assert (!marker_seen || cluster_enable);
     end
   end
 
@@ -260,8 +273,8 @@ module csr
     end
 
     clock_gate u_gate (
-      .clk        (cluster_clk),
-      .enable     (reset | count_event[k]),
+      .clk        (clk),
+      .enable     (cluster_enable & (reset | count_event[k])),
       .test_enable(scan_en),
       .gated_clk  (counter_clk)
     );
@@ -271,6 +284,12 @@ module csr
         count <= '0;
       end else begin
         count <= count + 32'(increment);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!reset) begin
+        assert (!count_event[k] || cluster_enable);
       end
     end
 

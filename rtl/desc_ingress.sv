@@ -209,6 +209,8 @@ module desc_ingress
     cluster_enable <= reset | (|entry_valid_next) | issue_next;
   end
 
+  // The leaf gates below take clk and AND this enable into their own, which
+  // passes the same edges as a gate on cluster_clk with one gate stage fewer.
   clock_gate u_cluster_gate (
     .clk        (clk),
     .enable     (cluster_enable),
@@ -254,8 +256,8 @@ module desc_ingress
   logic   token_clk;
 
   clock_gate u_token_gate (
-    .clk        (cluster_clk),
-    .enable     (reset | token_load),
+    .clk        (clk),
+    .enable     (cluster_enable & (reset | token_load)),
     .test_enable(scan_en),
     .gated_clk  (token_clk)
   );
@@ -271,5 +273,12 @@ module desc_ingress
   end
 
   assign sram_write_data = token_data.payload;
+
+  // each leaf enable lies within the cluster enable
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!token_load || cluster_enable);
+    end
+  end
 
 endmodule

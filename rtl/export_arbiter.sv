@@ -177,6 +177,9 @@ module export_arbiter
                         | response_pending | record_valid | drain_held | queue_write | host_down
                         | (queue_free != 7'd64) | active;
 
+  // The leaf gates below take clk. Each term of their enables is a term of
+  // this one in the same cycle, so they pass the same edges as gates on
+  // cluster_clk, with no AND on this slow enable.
   clock_gate u_cluster_gate (
     .clk        (clk),
     .enable     (cluster_enable),
@@ -239,28 +242,28 @@ module export_arbiter
   logic write_clk;
 
   clock_gate u_response_gate (
-    .clk        (cluster_clk),
+    .clk        (clk),
     .enable     (reset | response_in.valid),
     .test_enable(scan_en),
     .gated_clk  (response_clk)
   );
 
   clock_gate u_record_gate (
-    .clk        (cluster_clk),
+    .clk        (clk),
     .enable     (reset | record_load),
     .test_enable(scan_en),
     .gated_clk  (record_clk)
   );
 
   clock_gate u_drain_gate (
-    .clk        (cluster_clk),
+    .clk        (clk),
     .enable     (reset | drain_take),
     .test_enable(scan_en),
     .gated_clk  (drain_clk)
   );
 
   clock_gate u_write_gate (
-    .clk        (cluster_clk),
+    .clk        (clk),
     .enable     (reset | response_busy | record_valid | record_in.valid | drain_held | drain_take),
     .test_enable(scan_en),
     .gated_clk  (write_clk)
@@ -289,6 +292,16 @@ module export_arbiter
 
   always_ff @(posedge write_clk) begin
     queue_write_data <= port_word;
+  end
+
+  // each leaf enable lies within the cluster enable
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!response_in.valid || cluster_enable);
+      assert (!record_load || cluster_enable);
+      assert (!drain_take || cluster_enable);
+      assert (!(response_busy | record_valid | record_in.valid | drain_held | drain_take) || cluster_enable);
+    end
   end
 
 endmodule

@@ -103,7 +103,8 @@ module reedling_tma
   // the level-0 enable is a flop in ingress, early enough for its macro gate
   assign trie_sram_clock_enable[0] = trie_sram_enable[0];
 
-  // trie clusters: levels 0 to 3 and 4 to 7, one gate each
+  // Trie clusters, levels 0 to 3 and 4 to 7, one gate each. The levels' leaf
+  // gates take clk and AND the cluster's enable into their own.
   logic [1:0] trie_gate_enable;
   logic [1:0] trie_clk;
 
@@ -128,6 +129,7 @@ module reedling_tma
     ) u_level (
       .clk                 (clk),
       .cluster_clk         (trie_clk[level / 4]),
+      .cluster_enable      (trie_gate_enable[level / 4]),
       .reset               (core_reset),
       .scan_en             (scan_en),
       .token_in            (trie_token[level]),

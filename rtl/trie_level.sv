@@ -5,6 +5,7 @@ module trie_level
 ) (
   input  logic         clk,
   input  logic         cluster_clk,
+  input  logic         cluster_enable,
   input  logic         reset,
   input  logic         scan_en,
 
@@ -59,13 +60,15 @@ module trie_level
 
   // The valid bits run on the cluster clock and are reset. Each stage's data
   // has a leaf gate enabled by the valid flop one stage upstream, so an empty
-  // stage is not clocked, and nothing reads the data of an empty stage.
+  // stage is not clocked, and nothing reads the data of an empty stage. The
+  // leaf gates take clk with the cluster's enable ANDed in, which passes the
+  // same edges as gating cluster_clk with one gate stage fewer.
   logic count_clk;
   logic read_clk;
 
   clock_gate u_count_gate (
-    .clk        (cluster_clk),
-    .enable     (token_in.valid | reset),
+    .clk        (clk),
+    .enable     (cluster_enable & (token_in.valid | reset)),
     .test_enable(scan_en),
     .gated_clk  (count_clk)
   );
@@ -92,8 +95,8 @@ module trie_level
   end
 
   clock_gate u_read_gate (
-    .clk        (cluster_clk),
-    .enable     (count_valid | reset),
+    .clk        (clk),
+    .enable     (cluster_enable & (count_valid | reset)),
     .test_enable(scan_en),
     .gated_clk  (read_clk)
   );
@@ -285,5 +288,13 @@ module trie_level
 
   // level 0 also counts the token at its SRAM pins, which no stage holds yet
   assign busy = count_token.valid | read_token.valid | ((LEVEL == 0) & token_in.valid);
+
+  // each leaf enable lies within the cluster enable
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!token_in.valid || cluster_enable);
+      assert (!count_valid || cluster_enable);
+    end
+  end
 
 endmodule
