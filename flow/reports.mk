@@ -26,6 +26,21 @@ timing-report:
 	@$(PYTHON) flow/timing_report.py $(FINAL_DB) --spef $(FINAL_SPEF) --load $(POWER_LOAD) --sources $(SOURCES_CONFIG) \
 	  --clock-summary $(CLOCK_DIR)/summary.txt --out $(REPORTS_DIR) --jobs $(REPORT_JOBS)
 
+# The worst setup paths at SS and hold paths at FF in func, with the clock arrival at each end.
+WORST_PATHS := $(REPORTS_DIR)/worst_paths.txt
+
+.PHONY: worst-paths
+worst-paths:
+	@mkdir -p $(REPORTS_DIR)
+	@: > $(WORST_PATHS)
+	@for check in SS:max FF:min; do \
+	  WORST_PATHS=$(WORST_PATHS) TIMING_DB=$(FINAL_DB) TIMING_SPEF=$(FINAL_SPEF) TIMING_MODE=func \
+	    TIMING_SDC=constraints/func.sdc TIMING_PATHS=5 \
+	    TIMING_CORNER=$${check%%:*} TIMING_SIDE=$${check#*:} $(OPENROAD) -threads 1 -no_init -exit flow/worst_paths.tcl \
+	    > $(REPORTS_DIR)/worst_paths.log 2>&1 || { tail -20 $(REPORTS_DIR)/worst_paths.log; exit 1; }; \
+	done
+	@cat $(WORST_PATHS)
+
 # hold buffers of the final database by the path each one pads, and the same paths without them
 HOLD_REPORT := $(REPORTS_DIR)/hold_classes.txt
 
