@@ -11,8 +11,10 @@ the Reedling-TMA interface, and how the block is built in the Reedling-TMA
 specification.
 
 Positions are in um from the die's lower-left corner, in the block's own
-orientation. Unless a row names another source, pin and floorplan figures are
-those of run 17's placed database, which the floorplan rule check passed.
+orientation. Unless a table or row names another source, pin, floorplan, scan
+and clock figures are those of the release run, run RELEASE_RUN, whose final
+database the floorplan rule check passed. ``make integration-figures`` prints
+them from that database into ``build/reports/integration_figures.txt``.
 
 Outline and pins
 ----------------
@@ -31,8 +33,8 @@ Outline and pins
      - (2.700, 2.160) to (230.472, 184.410), 4,218 sites by 675 rows
      - ``CORE_AREA``
    * - Utilization
-     - 52.5% placed
-     - Run 17, floorplan rule check
+     - 54.1% routed, counting cells, taps and macros but not filler
+     - Release run, floorplan rule check
    * - Signal routing
      - M2 to M7, with M1 inside the cells
      - ``SIGNAL_LAYERS``, floorplan rule check
@@ -45,7 +47,7 @@ die from its edge, on M4 on the west and east edges and on M5 on the south
 edge. Pins stand at a pitch of 0.48 um, every tenth routing track
 (``PIN_PITCH``). The north edge has no signal pins.
 
-.. list-table:: Pin map (run 17)
+.. list-table:: Pin map (release run)
    :header-rows: 1
    :widths: 10 34 8 24 10 14
 
@@ -139,7 +141,7 @@ The chip places a process and thermal monitor in every pipeline slice, inside
 the block's outline. The block leaves it a window of 16 x 16 um whose lower-left
 corner is at 35% of the die width and 40% of its height (``KEEPOUT``).
 
-.. list-table:: Keep-out (run 17)
+.. list-table:: Keep-out (release run)
    :header-rows: 1
    :widths: 40 60
 
@@ -329,27 +331,26 @@ beside it, from which the block's own tree, gates and macro clock chains are
 built, as the specification's "Floorplan and clocks" describes.
 
 The port budgets below count from the mean clock arrival at the block's
-registers, not from the clock pin. The chip balances its clock tree against the
-block's insertion delay, the time from the clock pin to that mean arrival.
+registers, not from the clock pin. The block's clock latency, or insertion
+delay, is the time from the clock pin to that mean arrival in the func mode.
+The table gives it at each corner from ``make report-clocks`` on the release
+run's layout, and the chip balances its clock tree to these figures.
 
-The figures below are ``make report-clocks`` on run 30's layout, from which
-Release 1.1 is made.
-
-.. list-table:: Insertion delay, pin to the mean register arrival (run 30)
+.. list-table:: Clock latency at each corner (release run)
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 40 30 30
 
-   * - Clock
-     - SS (ps)
-     - TT (ps)
-     - FF (ps)
-   * - ``clk``
+   * - Corner
+     - ``clk``, mean register arrival (ps)
+     - ``host_clk``, mean register arrival (ps)
+   * - SS
      - 421.6
-     - 317.4
-     - 258.9
-   * - ``host_clk``
      - 203.5
+   * - TT
+     - 317.4
      - 153.4
+   * - FF
+     - 258.9
      - 125.5
 
 Resets
@@ -390,12 +391,13 @@ second flop retimes the release.
 Scan
 ----
 
-The block has full scan in 16 chains, which the flow stitches at placement. No
-chain changes clock. The four reset synchronizer flops and the 25 spare flops,
-whose clocks are tied low (Reedling-TMA specification, "Spare cells"), are the
-only flops off the chains.
+The block has full scan in 16 chains, which the flow stitches at placement with
+the flops of each clock gate kept together on one chain (Reedling-TMA
+specification, "Scan chains"). No chain changes clock. The four reset
+synchronizer flops and the 25 spare flops, whose clocks are tied low
+(specification "Spare cells"), are the only flops off the chains.
 
-.. list-table:: Scan chains (run 17)
+.. list-table:: Scan chains (release run)
    :header-rows: 1
    :widths: 40 16 28 16
 

@@ -35,3 +35,17 @@ hold-report:
 	@HOLD_REPORT=$(HOLD_REPORT) $(OPENROAD_RUN) flow/hold_classes.tcl > $(REPORTS_DIR)/hold_classes.log 2>&1 \
 	  || { tail -20 $(REPORTS_DIR)/hold_classes.log; exit 1; }
 	@cat $(HOLD_REPORT)
+
+# Figures of the final database for the integration notes' outline, pin map, keep-out, scan chain
+# and clock latency tables. It reads the stitch's chain listing and the clock report's summary,
+# and fails when a table cannot be filled.
+INTEGRATION_FIGURES := $(REPORTS_DIR)/integration_figures.txt
+
+.PHONY: integration-figures
+integration-figures:
+	@mkdir -p $(REPORTS_DIR)
+	@$(OPENROAD_PYTHON) flow/integration_figures.py -- $(FINAL_DB) --chains $(SCAN_CHAINS_JSON) \
+	  --clock-summary $(CLOCK_DIR)/summary.txt --out $(INTEGRATION_FIGURES) > $(REPORTS_DIR)/integration_figures.log 2>&1 \
+	  || { grep -E "^(cannot fill|FAIL|flow setting|no database)|Error" $(REPORTS_DIR)/integration_figures.log \
+	       || tail -5 $(REPORTS_DIR)/integration_figures.log; exit 1; }
+	@cat $(INTEGRATION_FIGURES)
