@@ -178,8 +178,7 @@ proc feeds_gate {gate} {
 
 # The clock gates above a register, nearest first, and the branch head where its delay goes: the
 # nearest gate's clock pin where that gate clocks no other gate, and otherwise the first buffer
-# below the nearest gate, the register's own leaf buffer where no gate is above it, or the
-# register's own clock pin where it hangs on a gate or root net.
+# below the nearest gate or root buffer, or the register's own clock pin where it hangs there.
 proc clock_path {iterm} {
   set gates {}
   set head [list [$iterm getInst] [[$iterm getMTerm] getName]]
@@ -203,10 +202,10 @@ proc clock_path {iterm} {
       set net [[$driver findITerm CLK] getNet]
     } elseif {[string match BUF* $master]} {
       if {[string match clock_root_* [$driver getName]]} {
+        if {![llength $gates]} {
+          set head $below
+        }
         break
-      }
-      if {![llength $gates] && [lindex $head 0] eq [$iterm getInst]} {
-        set head [list $driver A]
       }
       set below [list $driver A]
       set net [[$driver findITerm A] getNet]

@@ -109,10 +109,11 @@ proc add_root_buffer {port master_name} {
 }
 
 # root buffers and gates
+set tree_nets {}
 set root_buffers {}
 foreach clock [all_clocks] {
   set port [get_full_name [lindex [get_property $clock sources] 0]]
-  add_root_buffer $port $::env(CTS_ROOT_BUFFER)
+  lappend tree_nets [[add_root_buffer $port $::env(CTS_ROOT_BUFFER)] getName]
   lappend root_buffers [[ord::get_db_block] findInst clock_root_$port]
 }
 place_gates_at_centroids
@@ -123,95 +124,24 @@ if {$::env(CLOCK_GATE_CELL) ne ""} {
 }
 detailed_placement
 
-# Splits pins at the median of the longer side of their box until each part holds at most
-# size pins within diameter um.
-proc split_sinks {iterms size diameter} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set xs {}
-  set ys {}
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $iterms] <= $size && max($width, $height) <= $diameter * $dbu} {
-    return [list $iterms]
-  }
-  set axis [expr {$width >= $height ? 1 : 2}]
-  set keyed [lsort -integer -index $axis [lmap iterm $iterms {list $iterm {*}[lrange [$iterm getAvgXY] 1 2]}]]
-  set half [expr {[llength $keyed] / 2}]
-  set low [lmap entry [lrange $keyed 0 [expr {$half - 1}]] {lindex $entry 0}]
-  set high [lmap entry [lrange $keyed $half end] {lindex $entry 0}]
-  return [concat [split_sinks $low $size $diameter] [split_sinks $high $size $diameter]]
+# The tree builder would move a root buffer to the middle of its sinks.
+foreach root $root_buffers {
+  $root setPlacementStatus FIRM
 }
 
-# One buffer for each group of pins, placed at the group's centroid and driven from the net.
-proc drive_groups {net groups master_name prefix} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $master_name]
-  set buffers {}
-  foreach iterms $groups {
-    set name ${prefix}_buffer_[incr ::clock_tree_buffer_count]
-    set buffer [odb::dbInst_create $block $master $name]
-    set output [odb::dbNet_create $block ${prefix}_$::clock_tree_buffer_count]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $output
-    }
-    lassign [centroid $iterms] x y
-    $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-    $buffer setPlacementStatus PLACED
-    lappend buffers $buffer
-  }
-  return $buffers
-}
-
-proc is_register_pin {iterm} {
-  set master [[$iterm getInst] getMaster]
-  return [expr {![$master isBlock] && ![is_clock_gate [$iterm getInst]]}]
-}
-
-set ::clock_tree_buffer_count 0
-set leaf_buffer $::env(CLOCK_LEAF_BUFFER)
-set leaf_size $::env(CLOCK_CLUSTER_SIZE)
-set leaf_diameter $::env(CLOCK_CLUSTER_DIAMETER)
-
-# Below a gate, its registers go in clusters, each on a leaf buffer that the gate drives, and the
-# gates that it clocks hang on its own net. A gate's deepest registers are then two stages below
-# it, the gate and one leaf buffer, and a gate that drives many leaves is made stronger.
+# A macro clock gate's own net is left unbuffered, since its chain is built after the tree.
 foreach gate [clock_gates] {
   set net [[$gate findITerm GCLK] getNet]
   set sinks [net_sinks $net]
-  if {![llength $sinks] || [[[[lindex $sinks 0] getInst] getMaster] isBlock]} continue
-  set registers [lmap iterm $sinks {expr {[is_register_pin $iterm] ? $iterm : [continue]}}]
-  set loads [expr {[llength $sinks] - [llength $registers]}]
-  if {[llength $registers]} {
-    incr loads [llength [drive_groups $net [split_sinks $registers $leaf_size $leaf_diameter] $leaf_buffer clock_leaf]]
-  }
-  if {$loads > $::env(CLOCK_GATE_LOADS)} {
-    $gate swapMaster [[ord::get_db] findMaster $::env(CLOCK_STRONG_GATE_CELL)]
+  if {[llength $sinks] && ![[[[lindex $sinks 0] getInst] getMaster] isBlock]} {
+    lappend tree_nets [$net getName]
   }
 }
 
-# Each root net drives a trunk: a centre buffer, and trunk leaves that each take the gates and
-# register clusters within CLOCK_TRUNK_DIAMETER. Ungated registers hang on leaf buffers of their own
-# under the trunk leaves near them, and wait for the gated branches in balance_branches.
-foreach root $root_buffers {
-  set net [[$root findITerm Y] getNet]
-  set sinks [net_sinks $net]
-  set registers [lmap iterm $sinks {expr {[is_register_pin $iterm] ? $iterm : [continue]}}]
-  if {[llength $registers]} {
-    drive_groups $net [split_sinks $registers $leaf_size $leaf_diameter] $leaf_buffer clock_leaf
-  }
-  set groups [split_sinks [net_sinks $net] $::env(CLOCK_TRUNK_FANOUT) $::env(CLOCK_TRUNK_DIAMETER)]
-  set trunk [drive_groups $net $groups $::env(CLOCK_TRUNK_BUFFER) clock_trunk]
-  if {[llength $trunk] > 1} {
-    set centre [drive_groups $net [list [net_sinks $net]] $::env(CLOCK_CENTRE_BUFFER) clock_centre]
-  }
-}
-puts "clock tree buffers [set ::clock_tree_buffer_count]"
+# The tree builder buffers the root nets and every gated net each on its own, and leaves the
+# branches unbalanced against each other. balance_branches evens them out once clocks propagate.
+repair_clock_inverters
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+  -clk_nets [join $tree_nets " "] -sink_clustering_enable -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER) -distance_between_buffers $::env(CLOCK_BUFFER_DISTANCE) \
+  -dont_use_dummy_load -repair_clock_nets

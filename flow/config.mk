@@ -43,24 +43,12 @@ export FANOUT_TREE_SLEW ?= 55
 
 # clock tree
 export CLOCK_WIRE_LAYER ?= M5
-# The root buffer stands beside the clock pin and drives a centre buffer, which drives the trunk
-# leaves. Those few stages carry every branch, so they alone are SLVT.
+export CTS_BUFFERS ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+# the root buffer stands beside the clock pin and drives the trunk to the middle of the block
 export CTS_ROOT_BUFFER ?= BUFx16f_ASAP7_75t_L
-export CLOCK_CENTRE_BUFFER ?= BUFx24_ASAP7_75t_SL
-export CLOCK_TRUNK_BUFFER ?= BUFx16f_ASAP7_75t_SL
-# At 70 um the centre drove 14 trunk leaves over 131 fF, and the trunk stage took 100 ps at SS.
-# At 110 um it drives 5.
-export CLOCK_TRUNK_FANOUT ?= 12
-export CLOCK_TRUNK_DIAMETER ?= 110
-# registers in clusters of at most this many within this many um, each on one leaf buffer
-export CLOCK_LEAF_BUFFER ?= BUFx16f_ASAP7_75t_L
 export CLOCK_CLUSTER_SIZE ?= 30
-export CLOCK_CLUSTER_DIAMETER ?= 40
-# A gate with more loads than this takes the strong cell. ICGx8DC's clock pin loads 5.6 fF against
-# 2.1 fF on ICGx5, and with the leaf gates on the ungated clock it put idle power at 10.8% of full
-# load on tree-stage estimates.
-export CLOCK_GATE_LOADS ?= 4
-export CLOCK_STRONG_GATE_CELL ?= ICGx5_ASAP7_75t_R
+export CLOCK_CLUSTER_DIAMETER ?= 80
+export CLOCK_BUFFER_DISTANCE ?= 100
 # Every clock gate drives a subtree. At x1 the two gate levels of the deepest branches took 90 ps
 # more insertion delay than at x3.
 export CLOCK_GATE_CELL ?= ICGx3_ASAP7_75t_R
