@@ -916,48 +916,38 @@ The worst rail at 1.25 times full load is one point, 6.3 mV, under the limit.
 Clock tree
 ~~~~~~~~~~
 
-The flow builds the tree itself from the floorplan, without the tree builder.
 Each clock port drives a root buffer (``BUFx16f_ASAP7_75t_L``) at the core edge
 beside its pin. The ``clk`` pin is at mid-height on the west edge and the
 ``host_clk`` pin on the east edge, below the export queue. Every clock gate is
 moved to the centroid of the pins that it clocks and given the
 ``ICGx3_ASAP7_75t_R`` cell in place of the wrapper's ``ICGx1_ASAP7_75t_R``.
+The tree builder then buffers the root net and each gated net on its own, with
+LVT buffers. A gated branch therefore arrives later than an ungated one. No
+gate's clock passes another gate, since the leaf gates take the ungated clock
+("Clock gating"). The deepest branch passes the root buffer, three levels of the
+root tree, one gate and two buffer levels, where it passed a cluster gate, two
+buffer levels, a leaf gate and two more buffer levels in Release 1.1.
 
-Below each gate, the registers are split at the median of the longer side of
-their box until each cluster holds at most 30 registers within 40 um
-(``CLOCK_CLUSTER_SIZE``, ``CLOCK_CLUSTER_DIAMETER``). Each cluster gets a leaf
-buffer (``BUFx16f_ASAP7_75t_L``) at its centroid, driven by the gate. A gate
-with more than four loads becomes ``ICGx5_ASAP7_75t_R``, whose clock pin loads
-2.1 fF where ``ICGx8DC_ASAP7_75t_R``'s loads 5.6 fF. The ungated
-registers on a root are clustered the same way.
+Each branch takes at its head the ``BUFx4_ASAP7_75t_R`` buffers it still
+lacks, until its registers' mean arrival is within 15 ps
+(``CLOCK_BALANCE_TOLERANCE``) of the latest branch's. The head of a gated branch
+is its gate's clock pin, which keeps the gate's clock, and so its enable's
+timing, with its registers.
 
-Each root buffer drives a centre buffer (``BUFx24_ASAP7_75t_SL``), which drives
-the trunk leaves (``BUFx16f_ASAP7_75t_SL``). A trunk leaf takes at most 12 of
-the root's loads, gates, macro gates and the ungated registers' leaf buffers,
-within 110 um (``CLOCK_TRUNK_FANOUT``, ``CLOCK_TRUNK_DIAMETER``). At 70 um the
-centre drove 14 trunk leaves over 131 fF, and the trunk stage took about 100 ps
-at SS. These few cells carry every branch, so they alone are SLVT. SLVT on the
-whole tree would raise leakage in every workload, since an SLVT ``BUFx16f``
-leaks about six times as much as an LVT one at SS and 100 C.
-
-Since the leaf gates take the ungated clock ("Clock gating"), no branch passes
-two gates. The deepest branch passes the root buffer, the centre buffer, a
-trunk leaf, a gate and a leaf buffer, five stages, where the release 1.1 tree
-passed the root buffer, three levels of the root tree, a cluster gate, two
-buffer levels, a leaf gate and two more buffer levels.
-
-Branches are balanced from the top down. Each branch takes at its head the
-``BUFx4_ASAP7_75t_R`` buffers it still lacks, until its registers' mean arrival
-is within 15 ps (``CLOCK_BALANCE_TOLERANCE``) of the latest branch's. The head
-of a gated branch is its gate's clock pin, and the head of an ungated one is
-its leaf buffer's input. The ungated registers, which wait one gate stage for
-the gated branches, therefore take a short chain of balance buffers below a
-trunk leaf near them.
+A tree that the flow built itself from the floorplan was tried for Release
+1.2, with a centre buffer and SLVT trunk leaves under each root and one level of
+leaf buffers under each gate. It reached the same insertion, but its branches
+waited for the latest one in chains of up to five balance buffers, pure RVT
+cell delay, while the macro clock chains carry long wires, whose delay does not
+scale with the corner. A macro's lead at SS then exceeded its lead at FF by up
+to 32 ps, against at most 7 ps with the tree builder, and no chain could bring
+both into the window of 20 ps. The runs record "A shorter clock tree, chains by
+clock gate and spare cells" gives the figures.
 
 The SDC derates cells and nets by 0.95 and 1.05, so the part of the clock path
 that launch and capture do not share costs about a tenth of itself in setup,
-and again in hold. For registers whose branches part near the root, each
-100 ps of insertion costs about 10 ps of setup and 10 ps of hold.
+and again in hold. For registers whose branches part near the root, each 100 ps
+of insertion costs about 10 ps of setup and 10 ps of hold.
 
 The skew budget is 50 ps among one clock's registers, apart from the deliberate
 offsets given to port registers and to the launching registers of short setup

@@ -263,4 +263,44 @@ a suffix, and the checks' clock gate model assigns its latch without blocking.
 The model also covers every ICG drive strength, where it had matched only
 single-digit names and stopped at ``ICGx8DC``.
 
-RUN34_SECTIONS
+Runs 33 and 34, the tree from the floorplan
+-------------------------------------------
+
+Run 33 ran ``make signoff`` on a clean clone of commit 66eb23e, with the tree
+from the floorplan and the RTL of Release 1.1. After the ECO's fault above it
+was taken forward from the ECO in its own folder with the fixed ECO script, so
+its later figures are not a clean run's. Its tree stage added 948 hold buffers
+and global route 1,372. ``make report-clocks`` read a mean arrival of 399.3 ps
+at SS with 69.3 ps of spread, and five macro clock pins outside their window.
+
+Run 34 ran ``make signoff`` on a clean clone of commit 675d990, with the tree
+from the floorplan, the gate change and the fixes above, from 14:23, with 68 minutes of
+flow stage time. Detailed routing took 11 minutes and route repair 12, against
+40 and 45 in run 30, since the tree stage and global route added 433 and 844 hold
+buffers and route repair 20. Signoff passed::
+
+    SIGNOFF PASS reedling_tma: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+with setup +15.2 ps at SS and hold +6.1 ps at FF. Every own check passed but
+``make report-clocks``. The mean arrival of ``clk`` at SS was 338.1 ps, with
+59.6 ps of spread, and standard cells drew 11.272 mW at full load, 3.875 mW of
+it in the clock network, against 12.867 and 5.289 mW in run 30. Idle power was
+10.3% and quarter-load power 37.6% of full load. But ten macro clock pins left
+their window at SS or FF::
+
+    func SS clk: macro clock u_trie_level[3].u_level.u_sram.u_macro/clk leads its registers by 49.1 ps, outside the window of 20 to 40 ps
+    func FF clk: macro clock u_table.way[3].u_sram.u_macro/clk leads its registers by 13.0 ps, outside the window of 20 to 40 ps
+
+Before the ECO, every pin's lead at SS exceeded its lead at FF, by up to 32.4 ps
+(``u_table.way[1]``, 57.5 and 25.1 ps), where run 30's differed by -6.6 to
++6.9 ps. A chain can shift that difference only by its flavours, about 6 ps for
+each buffer moved from LVT to RVT, so no chain fitted the window of 20 ps. The
+register branches explain it. With every gate one stage below the trunk, all
+branches but the latest waited in chains of RVT balance buffers, 415 in all
+against 121 in run 30, up to five on one branch, whose delay grows about 2.2
+times from FF to SS. The macro chains reach their pins over long wires from a
+few trunk leaves, and wire delay does not change with the corner. Run 34 keeps
+the margin of Release 1.1 on every item but this window, which decides against
+the tree from the floorplan.
+
+RUN35_SECTIONS

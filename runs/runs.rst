@@ -409,3 +409,27 @@ the placed standard cells without taps and filler.
      - not run
      - not read
      - Clean sign-off at the frozen outline
+   * - 33
+     - 66eb23e, clean checkout, then its own folder from the timing ECO
+     - GDS, whole sign-off (SIGNOFF FAIL), report-clocks (FAIL)
+     - +4.3 (global route)
+     - 0.0
+     - +3.7 (global route)
+     - 437.6
+     - 948, 1,372 at global route
+     - 0
+     - 0 (router)
+     - not read
+     - A shorter clock tree, chains by clock gate and spare cells
+   * - 34
+     - 675d990, clean checkout
+     - GDS, whole sign-off (SIGNOFF PASS), every own check but report-clocks (FAIL)
+     - +15.2 (signoff, func)
+     - 0.0
+     - +6.1 (signoff)
+     - 357.8
+     - 433, 844 at global route and 20 at route repair, 1,297 in all
+     - 0
+     - 0 (router, signoff DRC)
+     - 32,054
+     - A shorter clock tree, chains by clock gate and spare cells
