@@ -310,15 +310,18 @@ by their plusargs. Where a row names the release run, it is the run of Release
        gates keep the registers they clock directly. A trial on the same
        placement gave an insertion of 326.7 ps and a spread of 41.6 ps.
      - Every bench run passes with its log unchanged, and each unit asserts that
-       a leaf's own enable is high only when its cluster enable is. Signoff's
-       mutants catch 29 of 30, and 18 of 20 control mutants, as before. ``make
-       check-sram-enables`` gives the same enable counts and no violation.
-       ``make check-gated`` on the synthesized netlist counts 5,678 of 5,767
-       flops behind a gate, 98.46% as before, and none behind two gates. It
-       fails there only on the spare cells, which placement adds. The flow's
-       tree stage gives an insertion of 334.2 ps against 437.6 ps before, and a
-       spread of 83.2 ps against 76.2 ps. Leaf enable timing after route and
-       idle power are left to the release run.
+       a leaf's own enable is high only when its cluster enable is. Each unit's
+       assertions stop the bench on a damaged copy that narrows its cluster
+       enable. Signoff's mutants catch 29 of 30, and 18 of 20 control mutants,
+       as before. ``make check-sram-enables`` gives the same enable counts and
+       no violation. ``make check-gated`` on the synthesized netlist counts
+       5,678 of 5,767 flops behind a gate, 98.46% as before, and none behind two
+       gates. It fails there only on the spare cells, which placement adds. The
+       flow's tree stage gives an insertion of 334.2 ps against 437.6 ps before,
+       and a spread of 83.2 ps against 76.2 ps. After route repair, on extracted
+       parasitics at SS, the worst of the 48 leaf enables has 45.7 ps of slack,
+       against 64.8 ps at the same stage of run 30. Idle power is left to the
+       release run.
 
 The reading of the layout plan also asked, as minor points, that spare groups
 stand only where the rows can hold them, that the macro clock window be held at
