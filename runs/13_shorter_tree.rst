@@ -152,9 +152,9 @@ gates stronger. Balancing then saw each leaf buffer under a cluster gate as a
 branch of its own, added 889 balance buffers against 121, and the tree-stage
 insertion rose to 504.8 ps. It was not taken.
 
-The flow now builds the tree itself. Each gate drives one level of leaf
-buffers, one for each cluster of at most 30 registers within 40 um, and each
-root buffer drives a centre buffer and trunk leaves. With trunk leaves of
+Commit c2b5827 then had the flow build the tree itself. Each gate drove one
+level of leaf buffers, one for each cluster of at most 30 registers within 40 um, and each
+root buffer drove a centre buffer and SLVT trunk leaves. With trunk leaves of
 70 um, the centre drove 14 of them over 131 fF, and the trunk stage alone took
 about 100 ps at SS. At 110 um it drove 5, and on run 30's placement the
 balanced tree reached 451.7 ps with 42.5 ps of spread among the register
@@ -189,10 +189,11 @@ On its own placement, the tree stage of the changed RTL reached 334.2 ps and
 added 583 hold buffers, against 437.6 ps and 948 for the unchanged RTL with the
 same flow (run 33). The cost is clock power at low load. With every leaf gate on
 the root clock, the gates' clock pins toggle in every cycle. On tree-stage
-estimates, with the strong gates in ``ICGx8DC_ASAP7_75t_R``, idle power rose from
-8.1% to 10.8% of full load and quarter-load power from 37.3% to 37.9%. That
-cell's clock pin loads 5.6 fF where ``ICGx5_ASAP7_75t_R``'s loads 2.1 fF, so
-the strong gates are now ``ICGx5``.
+estimates, with that tree's strong gates in ``ICGx8DC_ASAP7_75t_R``, idle power
+rose from 8.1% to 10.8% of full load and quarter-load power from 37.3% to
+37.9%. That cell's clock pin loads 5.6 fF where ``ICGx5_ASAP7_75t_R``'s loads
+2.1 fF, so run 34 took ``ICGx5`` for them. The tree builder's gates are all
+``ICGx3_ASAP7_75t_R``, whose clock pin also loads 2.1 fF.
 
 A fanout tree for the way select
 --------------------------------
