@@ -12,8 +12,8 @@ specification.
 
 Positions are in um from the die's lower-left corner, in the block's own
 orientation. Unless a table or row names another source, pin, floorplan, scan
-and clock figures are those of the release run, run RELEASE_RUN, whose final
-database the floorplan rule check passed. ``make integration-figures`` prints
+and clock figures are those of the release run, run 30 for Release 1.1, whose
+final database the floorplan rule check passed. ``make integration-figures`` prints
 them from that database into ``build/reports/integration_figures.txt``.
 
 Outline and pins
@@ -391,11 +391,13 @@ second flop retimes the release.
 Scan
 ----
 
-The block has full scan in 16 chains, which the flow stitches at placement with
-the flops of each clock gate kept together on one chain (Reedling-TMA
-specification, "Scan chains"). No chain changes clock. The four reset
-synchronizer flops and the 25 spare flops, whose clocks are tied low
-(specification "Spare cells"), are the only flops off the chains.
+The block has full scan in 16 chains, which the flow stitches at placement. No
+chain changes clock. In Release 1.1 the chains follow location, and the four
+reset synchronizer flops are the only flops off them. The flow at this commit
+keeps the flops of each clock gate together on one chain (Reedling-TMA
+specification, "Scan chains") and adds 25 spare flops with their clocks tied
+low (specification "Spare cells"), which stay off the chains, but no release
+is made from it yet.
 
 .. list-table:: Scan chains (release run)
    :header-rows: 1

@@ -956,7 +956,28 @@ within 25 ps of their clock's mean arrival (``PORT_SKEW_TOLERANCE``). Signoff
 bounds their skew at 5% of the period, 45.45 ps on ``clk``, so 20 ps is left for
 the routed tree to differ from the placed estimate.
 
-CLOCK_BUDGET_TABLE
+The budget was about 400 ps of insertion at SS while the deepest branch passed
+ten stages. Release 1.2 sets it at 340 ps and 50 ps of spread, and run 35 gave
+the figures below (``make report-clocks``).
+
+.. list-table:: Core clock budget at SS (run 35)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Figure
+   * - Period
+     - 909 ps
+   * - Setup uncertainty
+     - 27.3 ps
+   * - Mean register arrival of ``clk``
+     - 310.2 ps, budget 340 ps
+   * - Spread among ``clk``'s registers
+     - 49.4 ps, budget 50 ps
+   * - Derate on the unshared insertion
+     - About 31 ps
+   * - Left for the slowest register-to-register path
+     - About 800 ps
 
 A hold path must cover the 8 ps hold uncertainty, the derate's share of the
 unshared clock, and the amount by which the capturing register's clock follows

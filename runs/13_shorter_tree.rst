@@ -304,4 +304,288 @@ few trunk leaves, and wire delay does not change with the corner. Run 34 keeps
 the margin of Release 1.1 on every item but this window, which decides against
 the tree from the floorplan.
 
-RUN35_SECTIONS
+Run 35, the tree builder with one gate stage
+--------------------------------------------
+
+Run 35 ran ``make signoff`` on a clean clone of commit 7ca545f, with an empty
+``build/`` and an empty home folder, from 15:39, with 121 minutes of flow
+stage time. It builds the tree with the tree builder and its LVT buffers, as
+Release 1.1 did, on the changed RTL, with the chains by clock gate, the spare
+cells, the select trees and the fixes above. Its placed database has the same
+checksum as run 34's (bb7ca6169910ccc3cffaf2804774902d). With no gate behind
+another, the tree stage balanced its branches with 83 buffers against 121 in
+run 30 and 415 in run 34, and reached 358.1 ps, the figure of run 34's tree.
+A macro's lead at SS differed from its lead at FF by -14.4 to +7.9 ps at global
+route.
+
+Route repair added 13 hold buffers and hung 3 macro clock chains again, and
+rerouted the whole block, which took 44 minutes where run 34's took 12.
+Detailed routing took 43 minutes, and the GDS was written at 17:39. The
+finish stage read::
+
+    setup_wns_ps 24.4
+    hold_wns_ps 8.4
+    utilization_pct 53.5
+    cells 31963
+
+Signoff's whole run passed, the die area goal included::
+
+    SIGNOFF PASS reedling_tma: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Setup at SS is +24.4 ps in func (TT +173.9, FF +251.5) and hold at FF +8.4 ps
+in func and shift. The port register skew on ``clk`` is 22.7 ps, the worst
+slew at SS 283.1 ps, 11.5% under 320 ps, and the worst clock pin slew at TT
+58.2 ps, 3.0% under 60 ps. IR drop at full load is 1.09% on VDD and 1.12% on
+VSS. Every own check passed but ``make report-clocks``, which read::
+
+    func SS clk: macro clock u_table.way[0].u_sram.u_macro/clk leads its registers by 44.8 ps, outside the window of 20 to 40 ps
+    func FF clk: macro clock u_table.way[2].u_sram.u_macro/clk leads its registers by 19.6 ps, outside the window of 20 to 40 ps
+
+Way 0's chain is its gate and one ``BUFx12f`` in RVT, the slowest flavour, and
+way 2's its gate and one ``BUFx12f`` in SLVT, the fastest, so the ECO's flavour
+pass could move neither into the window. Route repair had predicted them 8.1
+and 9.0 ps from the middle of the window and kept their chains. The other 14
+pins lie inside, and a macro's lead at SS differed from its lead at FF by -9.6
+to +20.0 ps before the ECO.
+
+``make report-clocks`` gave ``clk`` a mean register arrival of 310.2 ps at SS
+with 49.4 ps of spread, 236.5 ps at TT and 195.5 ps at FF, and ``host_clk``
+200.7, 151.2 and 123.7 ps.
+
+The hold buffers by class, release 1.1 beside run 35, from ``make
+hold-report``. Each class gives the buffers, the paths that fail hold at FF
+without their buffers, and the clock skew on the paths (min, median, max).
+
+.. list-table:: Hold buffers by class, Release 1.1 (run 30) and Release 1.2 (run 35)
+   :header-rows: 1
+
+   * - Path class
+     - Buffers, 1.1
+     - Buffers, 1.2
+     - Paths under 0 ps without buffers, 1.1
+     - Paths under 0 ps without buffers, 1.2
+     - Clock skew, 1.1, ps
+     - Clock skew, 1.2, ps
+   * - Scan shift
+     - 3413
+     - 225
+     - 638
+     - 0
+     - 15.1 / 42.8 / 79.9
+     - 28.3 / 35.8 / 53.4
+   * - One leaf branch
+     - 0
+     - 0
+     - 0
+     - 0
+     - none
+     - none
+   * - Ungated against gated
+     - 3
+     - 1
+     - 1
+     - 0
+     - 41.2 / 50.1 / 58.0
+     - 47.1 / 47.1 / 47.1
+   * - Gate against gate
+     - 917
+     - 467
+     - 154
+     - 76
+     - 19.4 / 47.2 / 80.1
+     - 25.3 / 41.2 / 57.5
+   * - Cluster against cluster
+     - 0
+     - 0
+     - 0
+     - 0
+     - none
+     - none
+   * - Into a macro
+     - 348
+     - 161
+     - 3
+     - 0
+     - -3.5 / 4.7 / 19.0
+     - -8.8 / 6.6 / 14.6
+   * - From or to a port
+     - 533
+     - 364
+     - 165
+     - 110
+     - 13.5 / 27.7 / 40.4
+     - 18.9 / 28.3 / 31.7
+   * - All
+     - 5214
+     - 1218
+     - 961
+     - 186
+     - -3.5 / 41.0 / 80.1
+     - -8.8 / 33.9 / 57.5
+
+
+The three workloads' standard-cell power by group, from ``make power-report``
+at SS. The clock network is the trunk, the gate branches and the macro clock
+branches.
+
+.. list-table:: Standard-cell power by group at SS, mW, full, quarter and idle load
+   :header-rows: 1
+
+   * - Group
+     - Release 1.1 (run 30)
+     - Release 1.2 (run 35)
+   * - Clock network
+     - 5.288 / 2.088 / 0.489
+     - 4.996 / 1.975 / 0.660
+   * - Clock trunk
+     - 0.335 / 0.335 / 0.335
+     - 0.571 / 0.571 / 0.571
+   * - Gate branches
+     - 4.582 / 1.626 / 0.127
+     - 4.176 / 1.326 / 0.083
+   * - Macro clock branches
+     - 0.372 / 0.127 / 0.027
+     - 0.249 / 0.077 / 0.005
+   * - Registers
+     - 4.821 / 1.509 / 0.143
+     - 4.836 / 1.515 / 0.143
+   * - Combinational logic
+     - 2.560 / 0.913 / 0.115
+     - 2.386 / 0.849 / 0.107
+   * - Leakage
+     - 0.199 / 0.218 / 0.245
+     - 0.186 / 0.204 / 0.226
+   * - Standard cells
+     - 12.867 / 4.728 / 0.992
+     - 12.404 / 4.543 / 1.135
+
+
+The five worst setup paths at SS and hold paths at FF in func, of the ``clk``
+group, with the launch clock's arrival (late for setup, early for hold) and the
+capture clock's (``make worst-paths``)::
+
+    worst_paths func SS max on /var/cache/reedling_tma/run35/main/build/flow/6_final.odb with /var/cache/reedling_tma/run35/main/build/flow/6_final.spef
+    slack    launch_clock     capture_clock    startpoint -> endpoint
+    24.4     340.6            277.8            phase_b$_SDFF_PN0_/QN -> drain_word[16]$_DFF_P_/D
+    24.6     340.6            278.7            phase_b$_SDFF_PN0_/QN -> drain_word[21]$_DFF_P_/D
+    26.0     339.2            294.5            u_table.t2_bypass[3]$_SDFF_PN0_/QN -> u_table.entry[14]$_DFF_P_/D
+    26.1     339.2            292.5            u_table.t2_bypass[3]$_SDFF_PN0_/QN -> u_table.entry[72]$_DFF_P_/D
+    26.6     341.1            294.6            u_table.t2_bypass[2]$_SDFF_PN0_/QN -> u_table.entry[69]$_DFF_P_/D
+
+    worst_paths func FF min on /var/cache/reedling_tma/run35/main/build/flow/6_final.odb with /var/cache/reedling_tma/run35/main/build/flow/6_final.spef
+    slack    launch_clock     capture_clock    startpoint -> endpoint
+    8.4      162.1            213.2            trie_token[831]$_DFF_P_/QN -> u_trie_level[4].u_level.count_data[151]$_DFF_P_/D
+    9.0      178.7            235.2            trie_token[104]$_DFF_P_/QN -> table_request[104]$_DFF_P_/D
+    9.2      178.9            235.5            trie_token[109]$_DFF_P_/QN -> table_request[109]$_DFF_P_/D
+    9.4      171.5            212.1            trie_token[1171]$_DFF_P_/QN -> u_trie_level[2].u_level.count_data[151]$_DFF_P_/D
+    9.5      178.8            235.1            trie_token[105]$_DFF_P_/QN -> table_request[105]$_DFF_P_/D
+
+The way select's paths no longer lead. The worst setup path now launches from
+``phase_b`` and ends on the drain word, 24.4 ps short of the period.
+
+Bars and margins
+----------------
+
+.. list-table:: Release 1.2's bars and Release 1.1's margins
+   :header-rows: 1
+
+   * - Item
+     - Bar or margin
+     - Release 1.1 (run 30)
+     - Run 34
+     - Run 35
+   * - Mean arrival of ``clk`` at SS
+     - at most 340 ps
+     - 421.6 ps
+     - 338.1 ps
+     - 310.2 ps
+   * - Spread among ``clk``'s registers at SS
+     - at most 50 ps
+     - 64.8 ps
+     - 59.6 ps
+     - 49.4 ps
+   * - Hold buffers
+     - at most 2,000, aim 1,500
+     - 5,214
+     - 1,297
+     - 1,218
+   * - Clock network at full load
+     - at most 4.76 mW
+     - 5.288 mW
+     - 3.875 mW
+     - 4.996 mW
+   * - Standard cells at full load
+     - at most 12.2 mW
+     - 12.867 mW
+     - 11.272 mW
+     - 12.404 mW
+   * - Setup at SS, func
+     - +10 ps or more
+     - +15.9 ps
+     - +15.2 ps
+     - +24.4 ps
+   * - Hold at FF, func and shift
+     - +5 ps or more
+     - +8.0 ps
+     - +6.1 ps
+     - +8.4 ps
+   * - Port register skew on ``clk``
+     - at most 40 ps
+     - 29.8 ps
+     - 26.1 ps
+     - 22.7 ps
+   * - Macro clock pins inside 20 to 40 ps at SS and FF
+     - all 16
+     - 16
+     - 6
+     - 14
+   * - Worst slew at SS
+     - 5% under 320 ps
+     - 8.6% under
+     - 11.2% under
+     - 11.5% under
+   * - Worst clock pin slew at TT
+     - 5% under 60 ps
+     - 23.5% under
+     - 34.3% under
+     - 3.0% under
+   * - Idle and quarter-load power
+     - at most 13% and 38% of full load
+     - 7.7%, 36.7%
+     - 10.3%, 37.6%
+     - 9.2%, 36.6%
+   * - Die area goal and signoff
+     - 43,400 to 43,600 um2, SIGNOFF PASS
+     - met
+     - met
+     - met
+
+No release 1.2 is made. Run 35 meets the insertion, spread and hold buffer
+bars, but two macro clock pins leave the window that Release 1.1 holds, its
+worst clock pin slew at TT comes within 3% of the limit, and its clock network
+and standard cells draw 4.996 and 12.404 mW at full load, over the bars of 4.76
+and 12.2 mW. The tree builder's gate branches, with two LVT buffer levels under
+each gate, draw 4.176 mW where run 34's one leaf level drew 2.929 mW. Run 34
+meets the power bars and the insertion bar, but not the spread bar, and ten
+macro clock pins leave their window. Release 1.1 (commit 44c4802, run 30)
+remains the block's release, and ``signoff/pending`` lists the macro clock
+window of run 35 with its cause.
+
+What failed or was not run
+--------------------------
+
+- ``make report-clocks`` failed on runs 33, 34 and 35, on 5, 10 and 2 macro
+  clock pins.
+- Run 33 stopped in the timing ECO and was taken on in its own folder, so its
+  later figures are not a clean run's. Its signoff failed on the select trees'
+  net names and missing supplies, which runs 34 and 35 fix.
+- No release run was made, and the integration notes keep Release 1.1's
+  figures from run 30.
+- The chain model of route repair predicted way 0's and way 2's chains 8 to 9 ps
+  from the middle of the window, and the extracted leads came out 14.8 and 10.4
+  ps from it. A chain hung again after the reroute, or one more stage of delay,
+  was not tried.
+- The spare cells' hookup in an actual metal-only fix was not tried.
+- The macro views are typical-only, so every figure through a macro and every
+  macro power figure is an estimate.
+

@@ -433,3 +433,15 @@ the placed standard cells without taps and filler.
      - 0 (router, signoff DRC)
      - 32,054
      - A shorter clock tree, chains by clock gate and spare cells
+   * - 35
+     - 7ca545f, clean checkout
+     - GDS, whole sign-off (SIGNOFF PASS), every own check but report-clocks (FAIL)
+     - +24.4 (signoff, func)
+     - 0.0
+     - +8.4 (signoff)
+     - 358.1
+     - 360, 845 at global route and 13 at route repair, 1,218 in all
+     - 0
+     - 0 (router, signoff DRC)
+     - 31,963
+     - A shorter clock tree, chains by clock gate and spare cells
