@@ -54,6 +54,10 @@ export CLOCK_BUFFER_DISTANCE ?= 100
 export CLOCK_GATE_CELL ?= ICGx3_ASAP7_75t_R
 # register clock pins at most this slew (ps) at the slow corner, for 60 ps at the typical corner
 export CLOCK_PIN_SLEW ?= 55
+# Route repair's reroute raised one leaf net's worst clock pin slew from 53.6 to 60.8 ps at SS on
+# run 35, and 58.2 ps at TT came out within 3% of the limit. Route repair splits leaf nets above
+# this bound before it reroutes.
+export ROUTE_CLOCK_PIN_SLEW ?= 48
 # leaf gate branches are delayed to within this many ps of the latest group of registers
 export CLOCK_BALANCE_TOLERANCE ?= 15
 # The tree stage hangs the chains in RVT. Route repair turns them to LVT on the extracted layout,
@@ -96,6 +100,11 @@ export ROUTE_CAP_MARGIN ?= 10
 # a chain again when its pin has left the window, aiming within this many ps of the middle, and
 # leaves the rest of the window to the reroute and the timing ECO.
 export MACRO_CLOCK_REHANG_TOLERANCE ?= 5
+# Route repair may take a tap up to this many um away where no near one serves. A gate moved with
+# its chain is charged this many ps for each um of its enable's longer wire, from the platform's
+# 32 ohm and 0.17 fF per um of signal wire on a BUFx2 at SS.
+export MACRO_CLOCK_FAR_RADIUS ?= 160
+export MACRO_CLOCK_GATE_WIRE_DELAY ?= 0.6
 # A chain hung again in route repair drives at most this many um of wire from each buffer. Bank
 # 0's write clock chain, 3 buffers from a far tap in run 26, had a 150 um net and missed its lead.
 export MACRO_CLOCK_SEGMENT ?= 40

@@ -98,13 +98,13 @@ proc tap_distance {tap iterm} {
   return [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
-# Ungated taps within MACRO_CLOCK_TAP_RADIUS of a pin, or within 20 um more than the nearest tap
-# where none is so near. Chosen among every tap, the table's way 1 took its gate from the root net
+# Ungated taps within a radius of a pin, or within 20 um more than the nearest tap where none is so
+# near. Chosen among every tap, the table's way 1 took its gate from the root net
 # beside the clock pin, 190 um from the macro, and the gate's enable kept 0.5 ps of setup.
-proc nearby_taps {root iterm} {
+proc nearby_taps {root iterm radius} {
   set all [clock_taps $root]
   set nearest [tcl::mathfunc::min {*}[lmap tap $all {tap_distance $tap $iterm}]]
-  set radius [expr {max($::env(MACRO_CLOCK_TAP_RADIUS), $nearest + 20.0)}]
+  set radius [expr {max($radius, $nearest + 20.0)}]
   set taps {}
   foreach tap $all {
     if {[tap_distance $tap $iterm] <= $radius} {
@@ -177,7 +177,7 @@ proc hang_macro_clock {index iterm pin root target} {
   set best {}
   set tried {}
   set gated [expr {$::chain_gate($index) ne ""}]
-  set taps [nearby_taps $root $iterm]
+  set taps [nearby_taps $root $iterm $::env(MACRO_CLOCK_TAP_RADIUS)]
   for {set trial 0} {$trial < $::env(MACRO_CLOCK_TRIALS)} {incr trial} {
     set choice [lindex [choose_chain $taps $iterm $target $gated $tried] 0]
     lassign $choice tap length

@@ -29,7 +29,7 @@ foreach clock [all_clocks] {
 
 set_max_fanout $::env(MAX_FANOUT) [current_design]
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
-set clock_slew_buffers [repair_clock_pin_slew $::env(CLOCK_PIN_SLEW)]
+set clock_slew_buffers [repair_clock_pin_slew $::env(ROUTE_CLOCK_PIN_SLEW)]
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100
 
 # Endpoints that repair left within USEFUL_SKEW_SLACK get useful skew. The launching register's
@@ -188,19 +188,60 @@ foreach side {max min} {
     [expr {sqrt($squares / [llength [dict get $chain_samples $side]])}] [llength [dict get $chain_samples $side]]]
 }
 
-set chains_rehung 0
-foreach entry $misplaced {
-  lassign $entry iterm pin root target index length gate error
-  set taps {}
-  foreach tap [nearby_taps $root $iterm] {
+# taps with their driver's arrival at each corner
+proc tap_arrivals {taps} {
+  return [lmap tap $taps {
     foreach other [[lindex $tap 0] getITerms] {
       if {[$other isOutputSignal]} {
         set driver [get_pins [[$other getInst] getName]/[[$other getMTerm] getName]]
       }
     }
-    lappend taps [lreplace $tap 3 4 [corner_arrival $driver slow] [corner_arrival $driver fast]]
+    lreplace $tap 3 4 [corner_arrival $driver slow] [corner_arrival $driver fast]
+  }]
+}
+
+# whether a gate's enable keeps ROUTE_SETUP_MARGIN when the gate moves to a tap, with its clock
+# from there and MACRO_CLOCK_GATE_WIRE_DELAY ps for each um that the enable's wire grows
+proc enable_covers {gate tap} {
+  set path [lindex [find_timing_paths -to [get_pins $gate/ENA] -path_delay max -corner slow] 0]
+  if {$path eq ""} {
+    return 0
   }
+  set earlier [expr {[corner_arrival [get_pins $gate/CLK] slow] - [lindex $tap 3]}]
+  set moved [tap_distance $tap [[[ord::get_db_block] findInst $gate] findITerm CLK]]
+  set cost [expr {max(0.0, $earlier) + $moved * $::env(MACRO_CLOCK_GATE_WIRE_DELAY)}]
+  return [expr {[get_property $path slack] - $cost >= $::env(ROUTE_SETUP_MARGIN)}]
+}
+
+set chains_rehung 0
+foreach entry $misplaced {
+  lassign $entry iterm pin root target index length gate error
+  set taps [tap_arrivals [nearby_taps $root $iterm $::env(MACRO_CLOCK_TAP_RADIUS)]]
   lassign [choose_chain $taps $iterm $target [expr {$gate ne ""}] {}] choice predicted flavours
+
+  # Where no near tap serves, taps up to MACRO_CLOCK_FAR_RADIUS away are tried, upper trunk levels
+  # among them. A near leaf reached over a long trunk wire arrives early at SS against the
+  # registers, whose delay is mostly in cells, and no flavour of the chain brings such a pin into
+  # the window at both corners (the table's way 2 in run 35, 39.4 ps at SS and 19.6 at FF).
+  # The gate moves to the tap and takes its clock earlier, and its enable then crosses the
+  # distance, so a far tap is taken only where the enable's setup slack covers both.
+  if {$predicted > $::env(MACRO_CLOCK_REHANG_TOLERANCE)} {
+    set far_taps [tap_arrivals [nearby_taps $root $iterm $::env(MACRO_CLOCK_FAR_RADIUS)]]
+    if {$gate ne ""} {
+      set far_taps [lmap tap $far_taps {
+        if {![enable_covers $gate $tap]} continue
+        set tap
+      }]
+    }
+    lassign [choose_chain $far_taps $iterm $target [expr {$gate ne ""}] {}] far_choice far_predicted far_flavours
+    if {$far_choice ne {} && $far_predicted < $predicted - $::env(MACRO_CLOCK_REHANG_TOLERANCE)} {
+      puts [format "macro clock %s takes a far tap, %.1f ps off its lead against %.1f from a near one" \
+        [get_full_name $pin] $far_predicted $predicted]
+      set choice $far_choice
+      set predicted $far_predicted
+      set flavours $far_flavours
+    }
+  }
   lassign $choice tap new_length
   set inside [expr {$error <= $lead_max - $lead}]
   if {$predicted >= $error || ($inside && $predicted > $error - $::env(MACRO_CLOCK_REHANG_TOLERANCE))} {
