@@ -203,14 +203,16 @@ proc tap_arrivals {taps} {
 # whether a gate's enable keeps ROUTE_SETUP_MARGIN when the gate moves to a tap, with its clock
 # from there and MACRO_CLOCK_GATE_WIRE_DELAY ps for each um that the enable's wire grows
 proc enable_covers {gate tap} {
+  # A path end is freed by the next timing query, so its slack is read at once.
   set path [lindex [find_timing_paths -to [get_pins $gate/ENA] -path_delay max -corner slow] 0]
   if {$path eq ""} {
     return 0
   }
+  set slack [get_property $path slack]
   set earlier [expr {[corner_arrival [get_pins $gate/CLK] slow] - [lindex $tap 3]}]
   set moved [tap_distance $tap [[[ord::get_db_block] findInst $gate] findITerm CLK]]
   set cost [expr {max(0.0, $earlier) + $moved * $::env(MACRO_CLOCK_GATE_WIRE_DELAY)}]
-  return [expr {[get_property $path slack] - $cost >= $::env(ROUTE_SETUP_MARGIN)}]
+  return [expr {$slack - $cost >= $::env(ROUTE_SETUP_MARGIN)}]
 }
 
 set chains_rehung 0
