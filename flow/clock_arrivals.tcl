@@ -167,6 +167,39 @@ proc repair_clock_pin_slew {limit} {
   return $copies
 }
 
+# The tree builder gives every level of a gated net's tree a BUFx16f, and in run 35 the 565 such
+# buffers that drive register clock pins drew 3.5 mW of the clock network's 5.0 mW at full load.
+# Each of those leaf buffers takes the smallest of the given cells that keeps every pin it drives
+# within the slew limit at the slow corner. Returns the buffers changed.
+proc downsize_leaf_buffers {limit cells} {
+  set changed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set name [$inst getName]
+    set loads [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]] -filter "direction==input"]
+    if {![llength $loads]} continue
+    set leaf 1
+    foreach load $loads {
+      if {![get_property $load is_register_clock]} {
+        set leaf 0
+        break
+      }
+    }
+    if {!$leaf} continue
+    set original [[$inst getMaster] getName]
+    foreach cell $cells {
+      replace_cell $name $cell
+      set worst [tcl::mathfunc::max {*}[lmap load $loads {get_property $load slew_max}]]
+      if {$worst <= $limit} break
+      replace_cell $name $original
+    }
+    if {[[$inst getMaster] getName] ne $original} {
+      incr changed
+    }
+  }
+  return $changed
+}
+
 proc feeds_gate {gate} {
   foreach sink [[[$gate findITerm GCLK] getNet] getITerms] {
     if {[string match ICG* [[[$sink getInst] getMaster] getName]]} {

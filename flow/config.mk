@@ -54,6 +54,10 @@ export CLOCK_BUFFER_DISTANCE ?= 100
 export CLOCK_GATE_CELL ?= ICGx3_ASAP7_75t_R
 # register clock pins at most this slew (ps) at the slow corner, for 60 ps at the typical corner
 export CLOCK_PIN_SLEW ?= 55
+# Leaf buffers of the tree take the smallest of these cells that keeps their pins within
+# CLOCK_LEAF_SLEW (ps) at the slow corner on placement parasitics.
+export CLOCK_LEAF_BUFFERS ?= BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CLOCK_LEAF_SLEW ?= 45
 # Route repair's reroute raised one leaf net's worst clock pin slew from 53.6 to 60.8 ps at SS on
 # run 35, and 58.2 ps at TT came out within 3% of the limit. Route repair splits leaf nets above
 # this bound before it reroutes.

@@ -56,6 +56,7 @@ estimate_parasitics -placement
 
 source $::env(FLOW_SCRIPTS)/clock_arrivals.tcl
 set clock_slew_buffers [repair_clock_pin_slew $::env(CLOCK_PIN_SLEW)]
+set leaf_buffers_downsized [downsize_leaf_buffers $::env(CLOCK_LEAF_SLEW) $::env(CLOCK_LEAF_BUFFERS)]
 detailed_placement
 estimate_parasitics -placement
 set balance_buffers 0
@@ -108,6 +109,7 @@ foreach inst [$block getInsts] {
 puts $report "tree_buffers $tree_buffers"
 puts $report "hold_buffers $hold_buffers"
 puts $report "clock_slew_buffers $clock_slew_buffers"
+puts $report "leaf_buffers_downsized $leaf_buffers_downsized"
 puts $report "balance_buffers $balance_buffers"
 puts $report [clock_summary]
 close $report
