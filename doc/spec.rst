@@ -922,7 +922,12 @@ beside its pin. The ``clk`` pin is at mid-height on the west edge and the
 moved to the centroid of the pins that it clocks and given the
 ``ICGx3_ASAP7_75t_R`` cell in place of the wrapper's ``ICGx1_ASAP7_75t_R``.
 The tree builder then buffers the root net and each gated net on its own, with
-LVT buffers. A gated branch therefore arrives later than an ungated one. No
+LVT buffers. A gated branch therefore arrives later than an ungated one. The
+tree builder makes every such buffer a ``BUFx16f``. Each leaf buffer, one that
+drives only register clock pins, then takes the smallest of ``BUFx8`` and
+``BUFx12`` (``CLOCK_LEAF_BUFFERS``) that keeps each of its pins within 45 ps at
+SS on placement parasitics (``CLOCK_LEAF_SLEW``), since the leaves drew most of
+the clock network's power. No
 gate's clock passes another gate, since the leaf gates take the ungated clock
 ("Clock gating"). The deepest branch passes the root buffer, three levels of the
 root tree, one gate and two buffer levels, where it passed a cluster gate, two
@@ -933,6 +938,14 @@ lacks, until its registers' mean arrival is within 15 ps
 (``CLOCK_BALANCE_TOLERANCE``) of the latest branch's. The head of a gated branch
 is its gate's clock pin, which keeps the gate's clock, and so its enable's
 timing, with its registers.
+
+Signoff limits the slew at a register clock pin to 60 ps at TT, and the
+release keeps 5% under it. Where a register's clock pin exceeds 55 ps at SS
+(``CLOCK_PIN_SLEW``) at the tree stage, it moves with its neighbours on that
+leaf net onto a copy of the leaf buffer placed among them. Route repair does the
+same above 48 ps (``ROUTE_CLOCK_PIN_SLEW``) before it routes every net again,
+since that reroute raised one leaf net's worst pin from 53.6 to 60.8 ps at SS
+in run 35, which came out at 58.2 ps at TT.
 
 A tree that the flow built itself from the floorplan was tried for Release
 1.2, with a centre buffer and SLVT trunk leaves under each root and one level of
@@ -992,7 +1005,8 @@ Each macro clock pin arrives 20 to 40 ps before the registers it talks to
 (``MACRO_CLOCK_LEAD``), at SS and at FF, through a short chain from its gate.
 The gate stands by a tap of the ungated tree within 60 um of the pin, or,
 where none lies so near, by one within 20 um more than the nearest, and the
-chain has up to eight buffers. No delay chain runs across the block. The macros
+chain has up to eight buffers. Route repair may take a farther tap, as given
+below. No delay chain runs across the block. The macros
 need 50 ps of hold on every input, and the lead takes 20 to 40 ps off it, so a
 register-to-macro path must cover only 18 to 38 ps with the hold uncertainty,
 which a flop and its wire give without hold buffers. Hold is tightest at FF,
@@ -1018,6 +1032,20 @@ and length with the least such error when its pin's error exceeds
 or, for a pin inside the window, nearer by more than that tolerance. The timing
 ECO then sets each chain buffer's flavour as its last pass, once no other pass
 moves the registers.
+
+A leaf of the root tree that lies at the end of a long trunk wire arrives early
+at SS against the registers, whose clock delay is mostly in cells, since a
+wire's delay grows less from FF to SS than a cell's. A chain from such a leaf
+leads by much more at SS than at FF, and no flavour brings both corners into the
+window. Where no tap within the usual radius gives a chain within
+``MACRO_CLOCK_REHANG_TOLERANCE`` of the lead, route repair therefore also tries
+taps within ``MACRO_CLOCK_FAR_RADIUS`` (160 um), the upper trunk levels among
+them, and takes the best far chain when it is predicted nearer by more than the
+tolerance. The gate moves with its chain to the tap. Its clock then comes
+earlier and its enable's wire grows, so a far tap is allowed only where the
+enable's setup slack at SS, less the earlier clock and 0.6 ps for each micron
+of the move (``MACRO_CLOCK_GATE_WIRE_DELAY``, from the platform's signal wire
+on a ``BUFx2`` at SS), keeps ``ROUTE_SETUP_MARGIN``.
 
 Scan chains
 ~~~~~~~~~~~
