@@ -270,9 +270,10 @@ by their plusargs. Where a row names the release run, it is the run of Release
        buffers would add about 0.35 mW in every workload, and quarter-load
        power would reach about 38.7% of a 12.2 mW full load.
      - serious
-     - SLVT only on the trunk's few stages, the centre buffer and the trunk
-       leaves (``CLOCK_CENTRE_BUFFER`` and ``CLOCK_TRUNK_BUFFER``). Every tree
-       trial reports the power of all three workloads.
+     - No SLVT in the tree. The tree of the release is the tree builder's,
+       in LVT, with each leaf buffer sized down to ``BUFx8`` or ``BUFx12``
+       where its pins' slew allows. Every tree trial reports the power of the
+       clock cells, and each clean run the power of all three workloads.
      - Power of the three workloads in the release run (``make
        power-report``, ``make check-power``).
    * - 30
@@ -281,10 +282,11 @@ by their plusargs. Where a row names the release run, it is the run of Release
        registers among them, would arrive about 90 ps early, past the 45.45 ps
        bound on port skew, and drift further at FF.
      - serious
-     - The ungated registers hang on leaf buffers of their own under the
-       trunk leaves near them, and ``balance_branches`` balances them against
-       the gated branches. Branches with port registers are balanced at SS and
-       at FF.
+     - No delay cell stands in for the balance buffers. The ungated
+       registers stay on the tree builder's leaves of the root net, and
+       ``balance_branches`` pads each branch at its head against the latest
+       one. Port registers are moved up their branch to within 25 ps of their
+       clock's mean arrival, and the timing ECO hastens any that still lag.
      - ``make report-clocks`` at SS and FF and signoff's port skew, in the
        release run.
    * - 31

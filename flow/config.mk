@@ -82,11 +82,13 @@ export LAYER_ADJUSTMENTS ?= M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2
 export ROUTE_THREADS ?= 8
 export ROUTE_ITERATIONS ?= 64
 # Extracted parasitics left setup 20 to 50 ps short of the global route's estimate, and hold 10 ps.
-# Repair at global route keeps these margins. On the extracted database hold repair keeps 10 ps,
-# over the timing ECO's 8, where at 15 ps route repair added 621 hold buffers in run 30.
+# Repair at global route keeps these margins. On the extracted database hold repair keeps 18 ps,
+# since route repair's reroute took a scan shift path from +10.0 to -1.9 ps in run 36, which the
+# timing ECO's flavours could not mend. At 15 ps route repair added 621 hold buffers in run 30,
+# whose chains crossed far more branches.
 export ROUTE_SETUP_MARGIN ?= 25
 export ROUTE_HOLD_MARGIN ?= 15
-export REPAIR_HOLD_MARGIN ?= 10
+export REPAIR_HOLD_MARGIN ?= 18
 # Registers on port paths move up their clock branch until they are within this many ps of the
 # clock's mean arrival, for signoff's bound of 5% of the period (45.45 ps). At 30 ps signoff read
 # 38.2 and 42.1 ps in runs 9 and 15, where 40 ps is the aim.

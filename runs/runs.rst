@@ -445,3 +445,43 @@ the placed standard cells without taps and filler.
      - 0 (router, signoff DRC)
      - 31,963
      - A shorter clock tree, chains by clock gate and spare cells
+   * - 38
+     - d5e373f with a stage after route repair that was not committed, on run
+       35's route repair database
+     - detailed route of the changed nets, stopped by DRT-1231 after 24
+       minutes
+     - not read
+     - not read
+     - not read
+     - 358.1 (run 35's tree)
+     - none added
+     - not run
+     - not reached
+     - not read
+     - Far macro clock taps, smaller leaf buffers and Release 1.2
+   * - 39
+     - a45ef0a's route repair on run 35's detailed route, then the extraction
+       and the timing ECO, outside make
+     - timing ECO
+     - +20.2 (after the ECO, flow)
+     - 0.0
+     - -0.8 (after the ECO, flow)
+     - 358.1 (run 35's tree)
+     - run 35's 360 and 845, then 58 at route repair
+     - 0 (run 35's)
+     - 0 (router)
+     - not read
+     - Far macro clock taps, smaller leaf buffers and Release 1.2
+   * - 40
+     - a45ef0a with three tree settings on run 35's placement, the third
+       committed as 3e11991
+     - tree stage
+     - +12.0, +16.1, +21.7
+     - 0.0
+     - +4.0, +4.2, +3.7
+     - 370.3, 361.1, 352.8
+     - 465, 319, 314
+     - not run
+     - not reached
+     - not read
+     - Far macro clock taps, smaller leaf buffers and Release 1.2
