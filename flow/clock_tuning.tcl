@@ -48,15 +48,44 @@ proc window_error {pin means lead} {
   return $error
 }
 
-# Each link of the buffer chain that feeds a macro clock pin takes, in two sweeps, the flavour
-# that brings the pin nearest its planned lead at both corners, while the worst setup and hold
-# slack stay at their margins or no worse than before. The tree's shared buffers above the chain
-# are left alone. Returns the links changed and the error left.
+# The clock cells that serve only one pin, from the pin up to the first cell whose output also
+# drives another load: the chain's buffers, the macro's own gate, and any tree buffer left with
+# that gate as its only load. A change to any of them moves the pin and no register.
+proc exclusive_clock_cells {iterm} {
+  set cells {}
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [llength [$net getITerms]] == 2 && ![llength [$net getBTerms]]} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || [$driver isDoNotTouch]} break
+    set master [[$driver getMaster] getName]
+    if {[string match BUF* $master]} {
+      set input A
+    } elseif {[string match ICG* $master]} {
+      set input CLK
+    } else {
+      break
+    }
+    lappend cells [$driver getName]
+    set net [[$driver findITerm $input] getNet]
+  }
+  return $cells
+}
+
+# Each clock cell that serves only one macro clock pin takes, in two sweeps, the flavour that
+# brings the pin nearest its planned lead at both corners, while the worst setup and hold slack
+# stay at their margins or no worse than before. The chain's buffers alone could leave a pin
+# outside its window with every buffer at the end of its range (run 37's bank 1 write clock,
+# 18.7 ps ahead at FF with its one buffer in SLVT). Returns the cells changed and the error left.
 proc tune_macro_clock_chain {macro pin_name lead setup_margin hold_margin} {
   set iterm [[[ord::get_db_block] findInst $macro] findITerm $pin_name]
   set pin [get_pins $macro/$pin_name]
   set registers [macro_registers $macro [clock_of_pin $pin]]
-  set chain [lsearch -all -inline [clock_buffers_above $iterm] macro_clock_buffer_*]
+  set chain [exclusive_clock_cells $iterm]
   set original [lmap name $chain {master_of $name}]
 
   # the chain moves only the pin, so its registers' means are read once
