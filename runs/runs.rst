@@ -445,6 +445,30 @@ the placed standard cells without taps and filler.
      - 0 (router, signoff DRC)
      - 31,963
      - A shorter clock tree, chains by clock gate and spare cells
+   * - 36
+     - f550d1a, clean checkout, moved to a45ef0a before route repair
+     - GDS, whole sign-off (SIGNOFF FAIL, hold), report-clocks (PASS)
+     - +24.2 (signoff, func)
+     - 0.0
+     - -0.8 (signoff)
+     - 358.1
+     - 360 and 845 as in run 35, 58 at route repair
+     - 0
+     - 0 (router, signoff DRC)
+     - 32,021
+     - Far macro clock taps, smaller leaf buffers and Release 1.2
+   * - 37
+     - 3e11991, clean checkout
+     - GDS, whole sign-off (SIGNOFF PASS), every own check but report-clocks (FAIL)
+     - +18.7 (signoff, func)
+     - 0.0
+     - +3.1 (signoff)
+     - 352.8
+     - 314, 489 at global route and 60 at route repair, 863 in all
+     - 0
+     - 0 (router, signoff DRC)
+     - 31,639
+     - Far macro clock taps, smaller leaf buffers and Release 1.2
    * - 38
      - d5e373f with a stage after route repair that was not committed, on run
        35's route repair database
@@ -483,5 +507,30 @@ the placed standard cells without taps and filler.
      - 465, 319, 314
      - not run
      - not reached
+     - not read
+     - Far macro clock taps, smaller leaf buffers and Release 1.2
+   * - 41
+     - db72d03, run 37's folder from route repair on
+     - GDS, whole sign-off (SIGNOFF PASS), every own check but report-clocks (FAIL)
+     - +20.1 (signoff, func)
+     - 0.0
+     - +6.7 (signoff)
+     - 352.8
+     - 314, 489 at global route and 642 at route repair, 1,445 in all
+     - 0
+     - 0 (router, signoff DRC)
+     - 32,221
+     - Far macro clock taps, smaller leaf buffers and Release 1.2
+   * - 42
+     - 94d0755's timing ECO on the route repair databases of runs 37 and 41,
+       outside make
+     - timing ECO
+     - +18.7 and +20.1 (flow)
+     - 0.0
+     - +4.3 and +6.7 (flow)
+     - 352.8
+     - as runs 37 and 41
+     - 0
+     - 0 (router)
      - not read
      - Far macro clock taps, smaller leaf buffers and Release 1.2
