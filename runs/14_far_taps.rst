@@ -8,7 +8,7 @@ at TT came within 3% of its 60 ps limit, and the clock network and the
 standard cells drew more power at full load than the bars allow. This record
 covers the causes, the changes to route repair, the tree stage and the timing
 ECO, the trials that decided them (runs 38 to 40 and 42), the clean runs 36 and
-37, and run 41, which took run 37 on from its detailed route.
+37, and runs 41, 43 and 44, which took run 37 and run 41 on from a later stage.
 
 Macro clock pins at the end of long trunk wires
 -----------------------------------------------
@@ -481,6 +481,23 @@ full load.
      - 12.867 / 4.728 / 0.992
      - 11.086 / 4.113 / 1.072
 
+Runs 43 and 44, the final ECO through signoff
+---------------------------------------------
+
+Runs 43 and 44 took the route repair databases of runs 37 and 41 through
+94d0755's timing ECO and every later stage with ``make signoff`` at c60bb1d.
+Run 43 set ``REPAIR_HOLD_MARGIN=10`` on make's command line, so that make took
+run 37's route repair as done. Neither is a clean run. Both passed signoff::
+
+    SIGNOFF PASS reedling_tma: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Run 43 held every macro clock pin inside its window, 20.7 to 39.8 ps ahead at
+SS and FF, and ``make report-clocks`` passed, but hold at FF was +3.5 ps in
+func and shift, on run 36's scan link from ``trie_token[330]``. Run 44 held
++6.7 ps of hold and +20.1 ps of setup, and ``make report-clocks`` failed on way
+1 alone, 18.6 ps ahead at FF. Between them the flow meets every bar and every
+margin of Release 1.1, but no one run does.
+
 What failed or went unchecked
 -----------------------------
 
@@ -492,7 +509,8 @@ What failed or went unchecked
   and ``make`` reran route repair and the later stages at db72d03.
 - Run 36's clone was moved from f550d1a to a45ef0a before route repair, which
   alone reads the changed file.
-- Run 42's ECO databases went through no finish stage, signoff or own check.
+- Run 42's ECO databases went through no finish stage, signoff or own check
+  outside runs 43 and 44, which are not clean runs either.
 - Runs 39 and 40 ran outside make, on run 35's databases, and their figures
   are the flow's readings, not signoff's.
 - Route repair's reroute moves hold and macro leads by up to 17 ps against its

@@ -534,3 +534,28 @@ the placed standard cells without taps and filler.
      - 0 (router)
      - not read
      - Far macro clock taps, smaller leaf buffers and Release 1.2
+   * - 43
+     - c60bb1d with ``REPAIR_HOLD_MARGIN=10``, run 37's folder from the timing
+       ECO on
+     - GDS, whole sign-off (SIGNOFF PASS), report-clocks (PASS)
+     - +18.7 (signoff, func)
+     - 0.0
+     - +3.5 (signoff)
+     - 352.8
+     - 314, 489 at global route and 60 at route repair, 863 in all
+     - 0
+     - 0 (router, signoff DRC)
+     - 31,639
+     - Far macro clock taps, smaller leaf buffers and Release 1.2
+   * - 44
+     - c60bb1d, run 41's folder from the timing ECO on
+     - GDS, whole sign-off (SIGNOFF PASS), report-clocks (FAIL)
+     - +20.1 (signoff, func)
+     - 0.0
+     - +6.7 (signoff)
+     - 352.8
+     - 314, 489 at global route and 642 at route repair, 1,445 in all
+     - 0
+     - 0 (router, signoff DRC)
+     - 32,221
+     - Far macro clock taps, smaller leaf buffers and Release 1.2
