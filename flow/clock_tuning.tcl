@@ -76,38 +76,52 @@ proc exclusive_clock_cells {iterm} {
   return $cells
 }
 
-# Each clock cell that serves only one macro clock pin takes, in two sweeps, the flavour that
-# brings the pin nearest its planned lead at both corners, while the worst setup and hold slack
-# stay at their margins or no worse than before. The chain's buffers alone could leave a pin
-# outside its window with every buffer at the end of its range (run 37's bank 1 write clock,
-# 18.7 ps ahead at FF with its one buffer in SLVT). Returns the cells changed and the error left.
+# The clock cells that serve only one macro clock pin take the combination of flavours that brings
+# the pin nearest its planned lead at both corners, while the worst setup and hold slack stay at
+# their margins or no worse than before. Every combination of up to six cells is tried, since a
+# sweep cell by cell stops where no single step helps, and one step moves a pin about twice as far
+# at SS as at FF. A chain of two cells can still leave a pin outside. Run 44's way 1 reads 35.8 ps
+# ahead at SS and 18.6 ps at FF, and none of its nine combinations fits. The chain's buffers alone
+# could leave a pin outside with every buffer at the end of its range (run 37's bank 1 write
+# clock, 18.7 ps ahead at FF with its one buffer in SLVT). Returns the cells changed and the error
+# left.
 proc tune_macro_clock_chain {macro pin_name lead setup_margin hold_margin} {
   set iterm [[[ord::get_db_block] findInst $macro] findITerm $pin_name]
   set pin [get_pins $macro/$pin_name]
   set registers [macro_registers $macro [clock_of_pin $pin]]
-  set chain [exclusive_clock_cells $iterm]
+  set chain [lrange [exclusive_clock_cells $iterm] 0 5]
   set original [lmap name $chain {master_of $name}]
 
   # the chain moves only the pin, so its registers' means are read once
   set means [lmap corner {slow fast} {mean_corner_arrival $registers $corner}]
+  set setup_floor [expr {min([worst_slack -max], $setup_margin)}]
+  set hold_floor [expr {min([worst_slack -min], $hold_margin)}]
 
-  for {set sweep 0} {$sweep < 2} {incr sweep} {
-    foreach name $chain {
-      set best [master_of $name]
-      set best_error [window_error $pin $means $lead]
-      set setup_floor [expr {min([worst_slack -max], $setup_margin)}]
-      set hold_floor [expr {min([worst_slack -min], $hold_margin)}]
-      foreach vt {R L SL} {
-        replace_cell $name [flavour_of $best $vt]
-        set error [window_error $pin $means $lead]
-        if {$error < $best_error && [worst_slack -max] >= $setup_floor && [worst_slack -min] >= $hold_floor} {
-          set best [master_of $name]
-          set best_error $error
-        }
+  # Combinations are counted in base three, one digit a cell, and the slacks are read only for a
+  # combination nearer the lead than the best so far.
+  set best $original
+  set best_error [window_error $pin $means $lead]
+  set combinations [expr {3 ** [llength $chain]}]
+  for {set number 0} {$number < $combinations} {incr number} {
+    set rest $number
+    set masters {}
+    foreach name $chain master $original {
+      lappend masters [flavour_of $master [lindex {R L SL} [expr {$rest % 3}]]]
+      set rest [expr {$rest / 3}]
+      if {[master_of $name] ne [lindex $masters end]} {
+        replace_cell $name [lindex $masters end]
       }
-      replace_cell $name $best
+    }
+    set error [window_error $pin $means $lead]
+    if {$error < $best_error - 0.05 && [worst_slack -max] >= $setup_floor && [worst_slack -min] >= $hold_floor} {
+      set best $masters
+      set best_error $error
     }
   }
+  foreach name $chain master $best {
+    replace_cell $name $master
+  }
+
   set changed 0
   foreach name $chain master $original {
     if {[master_of $name] ne $master} {
@@ -303,20 +317,26 @@ proc hasten_launch_clocks {margin hold_margin} {
   return $changed
 }
 
-# Hold endpoints still under the margin whose worst path has no cell to slow, a register feeding
-# a register, may gain from a later launch clock or an earlier capture clock. A path into a macro
-# changes only its launch clock, since the macro's chain is set by the chain pass. The launching
-# register's leaf buffer and that buffer's driver take the R flavour, and the capturing register's
-# faster flavours, where the endpoint improves, the design's worst hold slack does not fall, its
-# worst setup slack stays above the setup margin or does not fall, and no macro clock's lead moves
-# out of its window or further out. Returns the buffers changed.
+# Hold endpoints still under the margin whose worst path has no cell to slow, a register or a port
+# feeding a register, may gain from a later launch clock or an earlier capture clock. A path into
+# a macro changes only its launch clock, since the macro's chain is set by the chain pass, and a
+# path from a port only its capture clock. Up to three buffers above the launching register take
+# the R flavour, and up to three above the capturing register faster flavours, where the endpoint
+# improves, the design's worst hold slack does not fall, its worst setup slack stays above the
+# setup margin or does not fall, and no macro clock's lead leaves its window. Returns the buffers
+# changed.
 proc settle_hold_by_clock_flavours {margin setup_margin} {
   set paths {}
   foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 200 -endpoint_path_count 1 \
       -slack_max $margin -sort_by_slack] {
     set pins {}
     foreach end {startpoint endpoint} {
-      set cell [get_cells -quiet -of_objects [get_property $path_end $end]]
+      set point [get_property $path_end $end]
+      set cell [get_cells -quiet -of_objects $point]
+      if {$cell eq "" && $end eq "startpoint"} {
+        lappend pins ""
+        continue
+      }
       if {$cell eq "" || ![is_register $cell]} break
       if {$end eq "endpoint" && [[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
         lappend pins ""
@@ -326,12 +346,15 @@ proc settle_hold_by_clock_flavours {margin setup_margin} {
       if {[llength $clock_pin] != 1} break
       lappend pins $clock_pin
     }
-    if {[llength $pins] == 2} {
+    if {[llength $pins] == 2 && [join $pins ""] ne ""} {
       lappend paths [list [get_property $path_end endpoint] {*}$pins]
     }
   }
 
-  # Registers that talk to a macro set its clock's lead, which must not leave the window.
+  # Registers that talk to a macro set its clock's lead, which must not leave the window. A pin
+  # already outside it may move by half a picosecond, since the macro clock pass that follows sets
+  # its chain again. Without that allowance the pass kept run 43's worst hold path, a scan link, at
+  # +4.3 ps, where a slower launch leaf buffer gave +7.6 ps at no cost in setup.
   lassign $::env(MACRO_CLOCK_LEAD) lead_min lead_max
   set lead [expr {($lead_min + $lead_max) / 2.0}]
   set tolerance [expr {($lead_max - $lead_min) / 2.0}]
@@ -346,11 +369,13 @@ proc settle_hold_by_clock_flavours {margin setup_margin} {
   foreach path $paths {
     lassign $path endpoint launch_pin capture_pin
     set trials {}
-    foreach buffer [lrange [clock_buffers_above [sta::sta_to_db_pin $launch_pin]] 0 1] {
-      lappend trials $buffer R
+    if {$launch_pin ne ""} {
+      foreach buffer [lrange [clock_buffers_above [sta::sta_to_db_pin $launch_pin]] 0 2] {
+        lappend trials $buffer R
+      }
     }
     if {$capture_pin ne ""} {
-      foreach buffer [lrange [clock_buffers_above [sta::sta_to_db_pin $capture_pin]] 0 1] {
+      foreach buffer [lrange [clock_buffers_above [sta::sta_to_db_pin $capture_pin]] 0 2] {
         lappend trials $buffer L $buffer SL
       }
     }
@@ -366,7 +391,9 @@ proc settle_hold_by_clock_flavours {margin setup_margin} {
       set setup_after [worst_slack -max]
       set leads_kept 1
       dict for {name entry} $macros {
-        if {[lead_error {*}$entry $lead] > max([dict get $errors $name], $tolerance)} {
+        set before [dict get $errors $name]
+        set limit [expr {$before <= $tolerance ? $tolerance : $before + 0.5}]
+        if {[lead_error {*}$entry $lead] > $limit} {
           set leads_kept 0
         }
       }

@@ -85,6 +85,14 @@ foreach macro_pin [macro_clock_pins] {
   incr macro_links $count
 }
 
+# hold paths left under the margin
+fresh_timing
+foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 1 \
+    -slack_max $::env(ECO_HOLD_MARGIN) -sort_by_slack] {
+  puts [format "hold path under the margin: %s to %s, %.1f ps" [get_full_name [get_property $path_end startpoint]] \
+    [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
+}
+
 # no cell added, removed or given another layout
 if {[instance_footprints] ne $footprints} {
   error "a cell changed its layout or was added or removed"
