@@ -82,13 +82,13 @@ export LAYER_ADJUSTMENTS ?= M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2
 export ROUTE_THREADS ?= 8
 export ROUTE_ITERATIONS ?= 64
 # Extracted parasitics left setup 20 to 50 ps short of the global route's estimate, and hold 10 ps.
-# Repair at global route keeps these margins. On the extracted database hold repair keeps 18 ps,
-# since route repair's reroute took a scan shift path from +10.0 to -1.9 ps in run 36, which the
-# timing ECO's flavours could not mend. At 15 ps route repair added 621 hold buffers in run 30,
-# whose chains crossed far more branches.
+# Repair at global route keeps these margins. On the extracted database hold repair keeps 10 ps.
+# Its reroute moves hold paths by several ps, and the timing ECO's clock flavours lift what falls
+# under 8 ps, on run 37's layout from -1.0 to +6.0 ps at worst (run 48). At 18 ps the extra 582 hold buffers moved the reroute's macro clock leads,
+# and the table's way 1 ended 18.6 ps ahead at FF with no flavour to fit (run 44).
 export ROUTE_SETUP_MARGIN ?= 25
 export ROUTE_HOLD_MARGIN ?= 15
-export REPAIR_HOLD_MARGIN ?= 18
+export REPAIR_HOLD_MARGIN ?= 10
 # Registers on port paths move up their clock branch until they are within this many ps of the
 # clock's mean arrival, for signoff's bound of 5% of the period (45.45 ps). At 30 ps signoff read
 # 38.2 and 42.1 ps in runs 9 and 15, where 40 ps is the aim.
