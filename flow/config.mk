@@ -83,8 +83,8 @@ export ROUTE_THREADS ?= 8
 export ROUTE_ITERATIONS ?= 64
 # Extracted parasitics left setup 20 to 50 ps short of the global route's estimate, and hold 10 ps.
 # Repair at global route keeps these margins. On the extracted database hold repair keeps 10 ps.
-# Its reroute moves hold paths by several ps, and the timing ECO's clock flavours lift what falls
-# under 8 ps, on run 37's layout from -1.0 to +6.0 ps at worst (run 48). At 18 ps the extra 582 hold buffers moved the reroute's macro clock leads,
+# Its reroute moves hold paths by several ps, and the timing ECO's clock flavours lift register
+# paths that fall under 8 ps, as they did run 43's worst scan link (run 48). At 18 ps the extra 582 hold buffers moved the reroute's macro clock leads,
 # and the table's way 1 ended 18.6 ps ahead at FF with no flavour to fit (run 44).
 export ROUTE_SETUP_MARGIN ?= 25
 export ROUTE_HOLD_MARGIN ?= 15

@@ -1,8 +1,6 @@
 set_thread_count $::env(THREADS)
 read_db $::env(ECO_DB)
 source $::env(FLOW_SCRIPTS)/libraries.tcl
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
 source $::env(FLOW_SCRIPTS)/parasitics.tcl
 
 # filler in every gap left in the rows
@@ -30,6 +28,8 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(FINAL_SPEF)
 read_spef -corner slow $::env(FINAL_SPEF)
 read_spef -corner fast $::env(FINAL_SPEF)
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
 
 # reports
 source $::env(FLOW_SCRIPTS)/clock_arrivals.tcl

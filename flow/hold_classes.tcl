@@ -65,7 +65,6 @@ define_corners fast
 read_corner_libraries FF
 set ::clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/read_constraints.tcl
-read_constraints $::env(SDC_FILE)
 source $::env(FLOW_SCRIPTS)/parasitics.tcl
 suppress_message STA 1010
 
@@ -73,6 +72,7 @@ suppress_message STA 1010
 # that it can estimate single nets later.
 estimate_parasitics -placement
 read_spef $::env(FINAL_SPEF)
+read_constraints $::env(SDC_FILE)
 set block [ord::get_db_block]
 
 proc unannotated_drivers {} {

@@ -1,8 +1,6 @@
 set_thread_count $::env(THREADS)
 read_db $::env(ROUTE_DB)
 source $::env(FLOW_SCRIPTS)/libraries.tcl
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
 source $::env(FLOW_SCRIPTS)/parasitics.tcl
 
 set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
@@ -17,6 +15,12 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(REPAIR_SPEF)
 read_spef -corner slow $::env(REPAIR_SPEF)
 read_spef -corner fast $::env(REPAIR_SPEF)
+
+# The constraints come after the parasitics, as in sign-off, since the port delays are taken from
+# the mean clock arrival on the extracted tree. Read before them, the port budgets hung on another
+# register, hold repair left the descriptor inputs short, and sign-off read +3.1 ps on run 48.
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
 
 set setup_before [worst_slack -corner slow -max]
 set hold_before [worst_slack -min]

@@ -1,8 +1,6 @@
 set_thread_count $::env(THREADS)
 read_db $::env(REPAIR_DB)
 source $::env(FLOW_SCRIPTS)/libraries.tcl
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
 source $::env(FLOW_SCRIPTS)/parasitics.tcl
 source $::env(FLOW_SCRIPTS)/clock_arrivals.tcl
 source $::env(FLOW_SCRIPTS)/clock_tuning.tcl
@@ -25,6 +23,12 @@ proc fresh_timing {} {
   read_spef -corner fast $::env(ECO_SPEF)
 }
 fresh_timing
+
+# The constraints come after the parasitics, as in sign-off, since the port delays are taken from
+# the mean clock arrival on the extracted tree. Read before them, the port budgets hung on another
+# register, and run 48's worst port hold path read +6.0 ps here against +3.1 ps in sign-off.
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
 
 proc eco_figures {stage} {
   set figures [list \

@@ -10,8 +10,8 @@ read_corner_libraries $corner
 # mode constraints on the built tree
 set ::clock_tree_built 1
 source flow/read_constraints.tcl
-read_constraints $::env(TIMING_SDC)
 read_spef $::env(TIMING_SPEF)
+read_constraints $::env(TIMING_SDC)
 
 # The SDC sets no fanout limit, so the one that repair worked to is checked.
 set_max_fanout $::env(MAX_FANOUT) [current_design]

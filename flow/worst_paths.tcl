@@ -8,8 +8,8 @@ define_corners $corner
 read_corner_libraries $corner
 set ::clock_tree_built 1
 source flow/read_constraints.tcl
-read_constraints $::env(TIMING_SDC)
 read_spef $::env(TIMING_SPEF)
+read_constraints $::env(TIMING_SDC)
 
 # The launch clock is read late for setup and early for hold, the capture clock the other way.
 set launch_side [dict get {max max min min} $side]
