@@ -12,7 +12,7 @@ specification.
 
 Positions are in um from the die's lower-left corner, in the block's own
 orientation. Unless a table or row names another source, pin, floorplan, scan
-and clock figures are those of the release run, run 30 for Release 1.1, whose
+and clock figures are those of the release run, run 50 for Release 1.2, whose
 final database the floorplan rule check passed. ``make integration-figures`` prints
 them from that database into ``build/reports/integration_figures.txt``.
 
@@ -33,7 +33,7 @@ Outline and pins
      - (2.700, 2.160) to (230.472, 184.410), 4,218 sites by 675 rows
      - ``CORE_AREA``
    * - Utilization
-     - 54.1% routed, counting cells, taps and macros but not filler
+     - 53.2% routed, counting cells, taps and macros but not filler
      - Release run, floorplan rule check
    * - Signal routing
      - M2 to M7, with M1 inside the cells
@@ -171,7 +171,7 @@ block's straps and then down through the gaps that M5, M6 and M7 leave over the
 window, keeping each layer's spacing to every obstruction. The block has no pins
 for the monitor's signals, so each of them is routed by the chip.
 
-.. list-table:: Free area in the abstract (the views of run 30)
+.. list-table:: Free area in the abstract (the views of run 50)
    :header-rows: 1
    :widths: 20 40 20 20
 
@@ -185,11 +185,11 @@ for the monitor's signals, so each of them is routed by the chip.
      -
    * - M5
      - Everywhere but the window, and the block's shapes in it
-     - 81.8%
+     - 72.9%
      -
    * - M6
      - Everywhere but the window, and the block's shapes in it
-     - 81.0%
+     - 79.2%
      -
    * - M7
      - Everywhere but the window, and the block's shapes in it
@@ -344,14 +344,14 @@ run's layout, and the chip balances its clock tree to these figures.
      - ``clk``, mean register arrival (ps)
      - ``host_clk``, mean register arrival (ps)
    * - SS
-     - 421.6
-     - 203.5
+     - 308.4
+     - 211.1
    * - TT
-     - 317.4
-     - 153.4
+     - 234.2
+     - 158.5
    * - FF
-     - 258.9
-     - 125.5
+     - 192.6
+     - 129.0
 
 Resets
 ------
@@ -439,7 +439,10 @@ Port budgets
 
 Each budget is the external part of the path, as an input or output delay from
 the mean clock arrival at the block's registers. The constraints take it from
-the register clock pin that arrives nearest the mean. Every minimum delay is 0.
+the register clock pin that arrives nearest the mean when they are read, so
+sign-off, route repair and the timing ECO read them after the extracted
+parasitics.
+Every minimum delay is 0.
 Inputs are driven by ``BUFx2_ASAP7_75t_R``. ``desc_ready`` and ``scan_out``
 drive 4 fF, and ``export_valid`` and ``export_data`` drive 8 fF.
 
@@ -573,10 +576,10 @@ corner.
 Power
 -----
 
-The table is ``make power-report`` on run 30's layout, at SS, 0.63 V and 100 C,
+The table is ``make power-report`` on run 50's layout, at SS, 0.63 V and 100 C,
 with each workload's activity from the bench.
 
-.. list-table:: Power by group (mW, SS, run 30)
+.. list-table:: Power by group (mW, SS, run 50)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -585,45 +588,45 @@ with each workload's activity from the bench.
      - Quarter load
      - Idle
    * - Clock trunk
-     - 0.335
-     - 0.335
-     - 0.335
+     - 0.544
+     - 0.544
+     - 0.544
    * - Gate branches
-     - 4.582
-     - 1.626
-     - 0.127
+     - 2.850
+     - 0.927
+     - 0.070
    * - Macro clock branches
-     - 0.372
-     - 0.127
-     - 0.027
+     - 0.293
+     - 0.092
+     - 0.009
    * - Registers
-     - 4.821
-     - 1.509
+     - 4.839
+     - 1.516
      - 0.143
    * - Combinational logic
-     - 2.560
-     - 0.913
-     - 0.115
+     - 2.351
+     - 0.840
+     - 0.106
    * - Leakage
-     - 0.199
-     - 0.218
-     - 0.245
+     - 0.168
+     - 0.180
+     - 0.198
    * - Standard cells
-     - 12.867
-     - 4.728
-     - 0.992
+     - 11.044
+     - 4.099
+     - 1.070
    * - Macros, estimate
      - 21.797
      - 6.038
      - 0.000
    * - Total
-     - 34.664
-     - 10.766
-     - 0.992
+     - 32.841
+     - 10.137
+     - 1.070
    * - Standard cells to full load
      - 100%
-     - 36.7%
-     - 7.7%
+     - 37.1%
+     - 9.7%
 
 Estimates and limits
 --------------------

@@ -970,10 +970,10 @@ bounds their skew at 5% of the period, 45.45 ps on ``clk``, so 20 ps is left for
 the routed tree to differ from the placed estimate.
 
 The budget was about 400 ps of insertion at SS while the deepest branch passed
-ten stages. Release 1.2 sets it at 340 ps and 50 ps of spread, and run 35 gave
-the figures below (``make report-clocks``).
+ten stages. Release 1.2 sets it at 340 ps and 50 ps of spread, and run 50, the
+release run, gave the figures below (``make report-clocks``).
 
-.. list-table:: Core clock budget at SS (run 35)
+.. list-table:: Core clock budget at SS (run 50)
    :header-rows: 1
    :widths: 60 40
 
@@ -984,9 +984,9 @@ the figures below (``make report-clocks``).
    * - Setup uncertainty
      - 27.3 ps
    * - Mean register arrival of ``clk``
-     - 310.2 ps, budget 340 ps
+     - 308.4 ps, budget 340 ps
    * - Spread among ``clk``'s registers
-     - 49.4 ps, budget 50 ps
+     - 47.6 ps, budget 50 ps
    * - Derate on the unshared insertion
      - About 31 ps
    * - Left for the slowest register-to-register path
@@ -1030,8 +1030,11 @@ buffers moved to RVT or to SLVT. Route repair hangs a chain again from the tap
 and length with the least such error when its pin's error exceeds
 ``MACRO_CLOCK_REHANG_TOLERANCE`` (5 ps) and the new chain is predicted nearer,
 or, for a pin inside the window, nearer by more than that tolerance. The timing
-ECO then sets each chain buffer's flavour as its last pass, once no other pass
-moves the registers.
+ECO then sets the flavours of every clock cell that serves the pin alone, the
+chain's buffers, the macro's gate and a tree buffer left with that gate, as its
+last pass, once no other pass moves the registers. It tries every combination
+of up to six such cells and keeps the one nearest the lead at both corners that
+leaves setup and hold at their margins.
 
 A leaf of the root tree that lies at the end of a long trunk wire arrives early
 at SS against the registers, whose clock delay is mostly in cells, since a

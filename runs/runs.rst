@@ -559,3 +559,91 @@ the placed standard cells without taps and filler.
      - 0 (router, signoff DRC)
      - 32,221
      - Far macro clock taps, smaller leaf buffers and Release 1.2
+   * - 45
+     - route repair redrawing only changed nets, on run 37's detailed route
+       (outside make)
+     - route repair, stopped by the router
+     - not read
+     - not read
+     - not read
+     - 352.8
+     - 314, 489 at global route and 642 at route repair
+     - 0
+     - 1,095,189 (router, first iteration)
+     - not read
+     - Hold and macro clock windows after the reroute, and Release 1.2
+   * - 46
+     - route repair keeping the guides of unchanged nets, on run 37's detailed
+       route
+     - timing ECO
+     - +23.0 (before the ECO)
+     - 0.0
+     - +1.5 (before the ECO)
+     - 352.8
+     - 314, 489 at global route and 642 at route repair, 1,445 in all
+     - 0
+     - 0 (router)
+     - not read
+     - Hold and macro clock windows after the reroute, and Release 1.2
+   * - 47
+     - aa6f53e's timing ECO on run 41's route repair database
+     - timing ECO
+     - +10.2 (before the ECO)
+     - 0.0
+     - +1.2 (before the ECO)
+     - 352.8
+     - 314, 489 at global route and 642 at route repair, 1,445 in all
+     - 0
+     - 0 (router)
+     - not read
+     - Hold and macro clock windows after the reroute, and Release 1.2
+   * - 48
+     - 0ed7882's timing ECO on run 37's route repair database, from a copy of
+       run 43's folder
+     - GDS, whole sign-off (SIGNOFF PASS), report-clocks (PASS)
+     - +17.6 (signoff, func)
+     - 0.0
+     - +3.1 (signoff)
+     - 352.8
+     - 314, 489 at global route and 60 at route repair, 863 in all
+     - 0
+     - 0 (router, signoff DRC)
+     - 31,639
+     - Hold and macro clock windows after the reroute, and Release 1.2
+   * - 49
+     - 0ed7882, clean clone
+     - global route, stopped by hand once run 48 showed its result
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - Hold and macro clock windows after the reroute, and Release 1.2
+   * - 50
+     - 478d00b, clean clone
+     - GDS, whole sign-off (SIGNOFF PASS), every own check (PASS); Release 1.2
+     - +19.6 (signoff, func)
+     - 0.0
+     - +5.2 (signoff)
+     - 352.8
+     - 314, 489 at global route and 85 at route repair, 888 in all
+     - 0
+     - 0 (router, signoff DRC)
+     - 31,664
+     - Hold and macro clock windows after the reroute, and Release 1.2
+   * - 51
+     - 478d00b from route repair on, on run 37's detailed route, ahead of
+       run 50
+     - GDS, whole sign-off (SIGNOFF PASS), every own check (PASS)
+     - +19.6 (signoff, func)
+     - 0.0
+     - +5.2 (signoff)
+     - 352.8
+     - 314, 489 at global route and 85 at route repair, 888 in all
+     - 0
+     - 0 (router, signoff DRC)
+     - 31,664
+     - Hold and macro clock windows after the reroute, and Release 1.2

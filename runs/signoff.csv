@@ -2,16 +2,16 @@ name,figure,value
 reedling_tma,bench_desc_per_kcycle,500
 reedling_tma,bench_window_end_ns,25117
 reedling_tma,bench_window_start_ns,3300
-reedling_tma,cell_area_um2,4921.13
+reedling_tma,cell_area_um2,4546.41
 reedling_tma,core_area_um2,41511.4
 reedling_tma,die_area_um2,43502.9
 reedling_tma,excepted_endpoints,84
 reedling_tma,exceptions,14
-reedling_tma,hold_slack_ns,0.008004
+reedling_tma,hold_slack_ns,0.005242
 reedling_tma,max_delays_ns,0.9
 reedling_tma,period_ns,0.909
-reedling_tma,power_mw,36.3331
-reedling_tma,setup_slack_ns,0.015936
-reedling_tma,synth_cells,28492
+reedling_tma,power_mw,34.7624
+reedling_tma,setup_slack_ns,0.019579
+reedling_tma,synth_cells,28612
 reedling_tma,timed_endpoints,27130
-reedling_tma,wire_length_um,323205
+reedling_tma,wire_length_um,319425
