@@ -533,3 +533,50 @@ What failed or was left unchecked
   the port budgets do not change, so its figures stand.
 - The macro views are typical-only, so every timing figure through a macro and
   every macro power figure is an estimate.
+
+Release run
+-----------
+
+Run 53 ran ``signoff run signoff/reedling_tma.toml --release`` from the
+repository at the release commit 58010ff, with ``build/`` on run 50's folder
+and an output folder of its own. It compared the lock and the record and
+passed::
+
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS reedling_tma: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The ECO after the release
+-------------------------
+
+Main after Release 1.2 differs from it in the ECO's recognition of paths from
+ports (6793938). Run 54 ran that ECO and the whole sign-off on run 51's route
+repair database, which equals run 50's. The pass changed 18 clock buffers
+against 11, and no hold path was left under the ECO's 8 ps margin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 50 (Release 1.2)
+     - Run 54 (6793938)
+   * - Signoff
+     - PASS, 27 passed
+     - PASS, 27 passed
+   * - Setup at SS, func (ps)
+     - +19.6
+     - +18.7
+   * - Hold at FF, func and shift (ps)
+     - +5.2
+     - +8.2
+   * - Worst macro clock pin, ECO's error from a 30 ps lead (ps)
+     - 10.0
+     - 10.0
+
+Setup fell by 0.9 ps, since the descriptor entries now capture earlier. The
+macro clock pins came out as in run 50, so way 0 still sits on its window's edge
+at FF. Run 52, the clean run of 6793938, had reached route repair, whose
+database is the same as run 50's, when the session's work was landed, and it
+was stopped there. Run 54's own checks, ``make report-clocks`` among them, had
+not finished at that point either, so the window on its layout is read only
+from the ECO's report.

@@ -647,3 +647,39 @@ the placed standard cells without taps and filler.
      - 0 (router, signoff DRC)
      - 31,664
      - Hold and macro clock windows after the reroute, and Release 1.2
+   * - 52
+     - 6793938, clean clone
+     - route repair, stopped when the work was landed
+     - not read
+     - not read
+     - not read
+     - 352.8
+     - 314, 489 at global route and 85 at route repair
+     - 0
+     - not read
+     - not read
+     - Hold and macro clock windows after the reroute, and Release 1.2
+   * - 53
+     - 58010ff, release run on run 50's database
+     - signoff ``--release`` (SIGNOFF PASS, lock and record compared)
+     - +19.6 (signoff, func)
+     - 0.0
+     - +5.2 (signoff)
+     - 352.8
+     - 888, as run 50
+     - 0
+     - 0 (signoff DRC)
+     - 31,664
+     - Hold and macro clock windows after the reroute, and Release 1.2
+   * - 54
+     - 6793938's timing ECO on run 51's route repair database
+     - GDS, whole sign-off (SIGNOFF PASS)
+     - +18.7 (signoff, func)
+     - 0.0
+     - +8.2 (signoff)
+     - 352.8
+     - 314, 489 at global route and 85 at route repair, 888 in all
+     - 0
+     - 0 (signoff DRC)
+     - 31,664
+     - Hold and macro clock windows after the reroute, and Release 1.2
