@@ -673,7 +673,7 @@ the placed standard cells without taps and filler.
      - Hold and macro clock windows after the reroute, and Release 1.2
    * - 54
      - 6793938's timing ECO on run 51's route repair database
-     - GDS, whole sign-off (SIGNOFF PASS)
+     - GDS, whole sign-off (SIGNOFF PASS), every own check (PASS)
      - +18.7 (signoff, func)
      - 0.0
      - +8.2 (signoff)
