@@ -9,6 +9,7 @@ spare spare_03_nand2
 spare spare_03_aoi21
 spare spare_03_inv0
 spare spare_03_mux2
+spare spare_16_nand2
 spare spare_16_nor2
 spare spare_16_aoi21
 spare spare_16_inv0
@@ -28,6 +29,7 @@ net spill_lost_next
 net spill_lost_next_n
 net spill_lost_data
 net scan_enable_n
+net identity_index_n
 net identity_select
 net identity_scan_enable_n
 net identity_scan_enable
@@ -76,9 +78,14 @@ chain spare_03_flop after root_bank$_SDFFE_PN0P_
 # Identity bit 4 reads 1. Its payload flop takes its scan input while scan_en or the identity
 # read is high, and that input is 1 outside shift: the flop's own multiplexer does the OR, so
 # the data path into D, which has the least slack, is left as it was. net2260 is "no register
-# read" and _17733_ "index not 0x00".
+# read", and the group's NAND2 of net2423 and _13304_ repeats _17733_, "index not 0x00".
+# _17733_ itself is left alone, since its weak NAND2x1 already drives 42 um to eight loads and
+# one more load took its slew at SS to 315 ps against the limit of 320.
+pin spare_16_nand2 A net2423
+pin spare_16_nand2 B _13304_
+pin spare_16_nand2 Y identity_index_n
 pin spare_16_nor2 A net2260
-pin spare_16_nor2 B _17733_
+pin spare_16_nor2 B identity_index_n
 pin spare_16_nor2 Y identity_select
 pin spare_16_aoi21 A1 net5405
 pin spare_16_aoi21 A2 net5405
