@@ -343,7 +343,7 @@ release run 53 signed off.
        isolated lost spill sets the bit and that the bit and
        ``spill_drop_count`` change on the same read (``test=read_stall``,
        seed 9), and signoff's ``equiv`` and ``rtl`` on the patched netlist
-       (run 57).
+       (run 59).
    * - E2
      - The bench already has twelve runs, the most that signoff's design
        check allows, and may not reach inside the design. A new run, or a
@@ -353,7 +353,7 @@ release run 53 signed off.
      - The new checks go inside the existing runs. The bit 26 survivor stays
        listed, as a long counter that no short test reaches.
      - Signoff's ``design``, ``bench``, ``gatesim``, ``coverage`` and
-       ``mutants`` on the patched copy (run 57, and every CI run).
+       ``mutants`` on the patched copy (run 59, and every CI run).
    * - E3
      - A full reroute after the patch moves clock wires. Reroutes have moved
        macro clock leads by up to 21 ps and a shift link's hold from +10.0 to
@@ -368,7 +368,7 @@ release run 53 signed off.
        wiring differs, and reads the macro clock leads and the hold at FF
        before sign-off.
      - The patch stage's wiring comparison, and ``make report-clocks`` and
-       signoff's hold on the patched layout (run 57).
+       signoff's hold on the patched layout (run 59).
    * - E4
      - With the change made on main, and main's flow changed after Release
        1.2, a clean ``make signoff`` builds an all-layer layout of the new
@@ -379,11 +379,13 @@ release run 53 signed off.
        change made after it leaves main until the next all-layer release. The
        change is a patch in ``eco/`` applied to a copy, with its own sign-off
        configuration, ``reedling_tma-eco``, on the patched copy.
-     - A clean ``make signoff`` of the release commit that rebuilds Release
-       1.2's final database and then applies the change. Not yet run. Run 55,
-       a clean ``make signoff`` of main's Release 1.2 flow, rebuilt run 50's
-       DEF, netlist and reports exactly, and its database file differs from
-       run 50's in 566 bytes of the router's pin access tables.
+     - A clean ``make signoff`` that rebuilds Release 1.2's final database
+       and then applies the change. Run 58, a clean ``make signoff`` of
+       1cfebc7, rebuilt run 50's DEF, netlist and reports exactly and run 55's
+       database files bit for bit, applied the change and signed off both
+       configurations. Its database files differ from run 50's in the
+       router's pin access tables. The clean run of the release commit, after
+       the patch change that run 58 led to, has not run.
    * - E5
      - The plan put the new flop on the chain nearest it, which can be the
        host chain in the east gap. There ``host_clk`` arrives at 129.0 ps at
@@ -395,7 +397,7 @@ release run 53 signed off.
        group, and both new links are timed at FF from their placed positions
        before the patch file is written.
      - Scan shift simulation on the patched netlist, and signoff's hold in
-       ``shift`` at FF (run 57).
+       ``shift`` at FF (run 59).
 
 The reading of the layout plan also asked, as minor points, that spare groups
 stand only where the rows can hold them, that the macro clock window be held at

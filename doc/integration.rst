@@ -678,10 +678,10 @@ keep-out and the clock latency of the tables above do not change.
        also loads ``root_bank`` from bit 0, so it must carry the current root
        bank.
 
-The Reedling-TMA interface gives the registers in full. The patch rewires 16
-spare cells of groups 03, 16 and 17 and routes 32 nets. Compared layer by layer
+The Reedling-TMA interface gives the registers in full. The patch rewires 17
+spare cells of groups 03, 16 and 17 and routes 34 nets. Compared layer by layer
 with Release 1.2's GDS, Release 1.3's changes 13 masks and keeps every other
-(``make eco-masks``, run 57).
+(``make eco-masks``, run 59).
 
 .. list-table:: Masks changed by Release 1.3
    :header-rows: 1
@@ -694,71 +694,72 @@ with Release 1.2's GDS, Release 1.3's changes 13 masks and keeps every other
      - Differing area (um2)
    * - M1
      - 1,646,756
-     - 1,646,767
-     - 37
-     - 0.0066
+     - 1,646,769
+     - 34
+     - 0.0063
    * - V1
      - 2,478,734
-     - 2,478,745
-     - 121
-     - 0.0392
+     - 2,478,747
+     - 129
+     - 0.0418
    * - M2
      - 491,139
-     - 491,543
-     - 316
-     - 3.3645
+     - 491,507
+     - 341
+     - 3.5895
    * - V2
      - 236,470
-     - 236,740
-     - 594
-     - 0.1925
+     - 236,714
+     - 626
+     - 0.2028
    * - M3
      - 413,113
-     - 413,768
-     - 420
-     - 5.5971
+     - 413,755
+     - 434
+     - 5.7840
    * - V3
      - 79,104
-     - 79,264
-     - 320
-     - 0.1382
+     - 79,280
+     - 322
+     - 0.1391
    * - M4
      - 132,987
-     - 133,376
-     - 208
-     - 6.1429
+     - 133,403
+     - 211
+     - 5.4407
    * - V4
      - 61,515
-     - 61,601
-     - 110
-     - 0.0634
+     - 61,603
+     - 112
+     - 0.0645
    * - M5
      - 52,232
-     - 52,521
-     - 108
-     - 3.1833
+     - 52,522
+     - 107
+     - 3.1727
    * - V5
      - 9,851
-     - 9,948
-     - 107
-     - 0.0822
+     - 9,944
+     - 103
+     - 0.0791
    * - M6
      - 11,604
-     - 11,767
-     - 56
-     - 9.5475
+     - 11,754
+     - 52
+     - 9.6419
    * - V6
      - 9,283
-     - 9,293
-     - 10
-     - 0.0102
+     - 9,289
+     - 6
+     - 0.0061
    * - M7
      - 3,326
-     - 3,341
-     - 5
-     - 0.8442
+     - 3,335
+     - 3
+     - 0.7814
 
 V0, V7, M8, V8 and M9 and every layer below M1 are unchanged. The M1 and V1
 changes are the new vias onto the rewired cells' pins. Release 1.3 is not yet
-released: the figures are those of run 57, which applied the patch to a clean
-rebuild of Release 1.2, and no clean run of the release commit has finished.
+released: the figures are those of run 59, which applied the patch to run 58's
+clean rebuild of Release 1.2, and no clean run of the release commit has
+finished.

@@ -1263,8 +1263,8 @@ meets the flop at its scan enable.
      - ``spare_16_inv1``
      - 16
    * - Read data of ``identity`` bit 4
-     - ``spare_16_nor2``, ``spare_16_aoi21``, ``spare_16_inv0``,
-       ``spare_16_mux2``
+     - ``spare_16_nand2``, ``spare_16_nor2``, ``spare_16_aoi21``,
+       ``spare_16_inv0``, ``spare_16_mux2``
      - 16
    * - Read data of ``status`` bit 18
      - ``spare_17_nor2``, ``spare_17_aoi21``, ``spare_17_inv0``,
@@ -1281,8 +1281,12 @@ that the netlist already has for ``control_load``, ``count_event[3]`` and
 ``register_write_data[2]``. For ``identity`` bit 4 a NOR of "no register read"
 and "index not 0x00" gives the identity read, the AOI21 and inverter OR it
 with ``scan_en`` into the flop's scan enable, and the AO22 ORs the flop's scan
-input with the inverted ``scan_en``. ``status`` bit 18 does the same with
-"index not 0x06" and ``spill_lost``. In shift both flops see ``scan_en`` high
+input with the inverted ``scan_en``. The "index not 0x00" term comes from the group's
+NAND2, which repeats the netlist's own NAND2x1 for it from the same two inputs.
+That NAND2x1 already drives 42 um of wire to eight loads, and one more load
+there took its slew at SS from 268.2 to 315.1 ps against the limit of 320 ps
+(run 58). ``status`` bit 18 does the same with "index not 0x06" and
+``spill_lost``. In shift both flops see ``scan_en`` high
 and their own scan input, and with ``scan_en`` low they take 1 exactly when
 the bit reads 1 and their data input otherwise.
 
@@ -1293,7 +1297,7 @@ The new register is a spare ``DFFHQNx1_ASAP7_75t_R``. Its clock pin leaves the
 tie net for ``clknet_1_1__leaf_u_csr.cluster_clk``, the csr cluster gate's
 leaf that clocks ``root_bank``, which is the clock that the RTL gives the bit,
 so the flop counts as gated and the clock tree gains this one sink. The leaf's
-wire grows from 0.13 um to 33.3 um (run 57).
+wire grows from 0.13 um to 33.3 um (run 59).
 
 Full scan stays. A spare ``AO22x1_ASAP7_75t_R`` forms the flop's scan
 multiplexer, with a spare inverter on ``scan_en``. One AND pair takes the
@@ -1317,9 +1321,9 @@ patch.
    * - Chain
      - 0, between ``root_bank`` and ``drain_start``
    * - Hold slack of the link in, ``root_bank`` to the new flop, at FF
-     - +46.1 ps placed, +56.0 ps routed (run 57)
+     - +46.1 ps placed, +56.1 ps routed (run 59)
    * - Hold slack of the link out, the new flop to ``drain_start``, at FF
-     - +64.4 ps placed, +65.9 ps routed (run 57)
+     - +64.4 ps placed, +66.4 ps routed (run 59)
 
 The ``DFFHQNx1`` gives only QN, as the chain's ``SDFHx1`` flops do. The flop
 stores the inverse of its D, so the next-state logic gives it the inverted next
@@ -1333,7 +1337,7 @@ is one flop longer.
 Routing the patch
 ~~~~~~~~~~~~~~~~~
 
-The patch's 32 nets are the 16 new ones, 13 existing nets that gain or lose a
+The patch's 34 nets are the 17 new ones, 14 existing nets that gain or lose a
 pin, and the tie nets of the three groups. They are routed on M2 to M7 in a
 scratch session read from the DEF, where every other net is held as special
 wiring. Two things are added there that the held wiring would otherwise lose.
@@ -1371,7 +1375,7 @@ removed, moved or resized. Every mode and corner is signed off again.
 ``make signoff`` rebuilds Release 1.2's database from a clean checkout, applies
 the change and signs off both configurations.
 
-The figures are run 57's, on the flow's extraction of the patched layout.
+The figures are run 59's, on the flow's extraction of the patched layout.
 
 .. list-table:: Release 1.3 layout figures
    :header-rows: 1
@@ -1380,11 +1384,11 @@ The figures are run 57's, on the flow's extraction of the patched layout.
    * - Item
      - Figure
    * - Worst setup slack of the new paths at SS
-     - +67.8 ps, into the scan enable of ``identity`` bit 4's payload flop
+     - +72.1 ps, into the D input of ``spill_lost``
    * - Worst hold slack of the new paths at FF
-     - +56.0 ps, the scan link into ``spill_lost``
+     - +56.1 ps, the scan link into ``spill_lost``
    * - Nets rerouted
-     - 32, the 16 new nets, 13 existing ones and three tie nets
+     - 34, the 17 new nets, 14 existing ones and three tie nets
    * - Macro clock leads at SS and FF after the patch
      - 20.0 to 38.6 ps, as in Release 1.2
    * - Masks changed, from a layer-by-layer comparison of the GDS of Releases

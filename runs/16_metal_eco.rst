@@ -4,10 +4,12 @@ The metal-only change for Release 1.3
 Release 1.3 adds ``status`` bit 18, ``spill_lost``, and the metal revision in
 ``identity`` bits 7:4 to Release 1.2 in the metal layers alone, with the spare
 cells that Release 1.2 placed. This record covers run 55, a clean rebuild of
-Release 1.2's flow; run 56, the patch trials on run 50's final database; and
-run 57, ``make signoff`` of commit fea7b1f in run 55's folder, which applied
-the patch to run 55's database and signed off both configurations. Run 57 is
-not a clean run, so no Release 1.3 is made from it.
+Release 1.2's flow; run 56, the patch trials on run 50's final database; run
+57, ``make signoff`` of commit fea7b1f in run 55's folder, which applied the
+patch to run 55's database and signed off both configurations; run 58, a
+clean ``make signoff`` of 1cfebc7, whose patched layout broke the slew margin
+on one net; and run 59, the patch with that net left alone, in run 58's
+folder. Runs 57 and 59 are not clean runs, so no Release 1.3 is made yet.
 
 Rebuilding Release 1.2
 ----------------------
@@ -284,15 +286,153 @@ on M2 to M7, 962.1 um in all against 369.3 um of the existing nets before (M2
 changes 13 masks, M1 to M7 and V1 to V6, and leaves V0, V7, M8, V8, M9 and
 every layer below M1 alone. The integration notes give the shape counts.
 
+Run 58, the clean run
+---------------------
+
+Run 58 was ``make signoff`` of 1cfebc7 on a clean clone with an empty
+``build/`` and an empty home folder. It took 3 h 29 min, 2 h 39 min of it in
+the frozen flow's stages, and gave SIGNOFF PASS for both configurations,
+``reedling_tma`` with 27 checks passed and ``reedling_tma-eco`` with 28, with
+every own check passing on both databases. Its figures in ``runs/signoff.csv``
+equal run 57's.
+
+Its database files equal run 55's at every stage but global route. The global
+route database differs in every run, while the detailed route databases fall
+into two sets, that of runs 37, 50 and 52 and that of runs 55 and 58. The
+route logs of runs 50 and 55 are the same apart from run times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Run 50 (md5)
+     - Runs 55 and 58 (md5)
+   * - ``6_1_cts.odb``
+     - 4d923070166499a63db50874b82c553c
+     - the same
+   * - ``6_2_groute.odb``
+     - ac671e83271546008db87b4847397e4f
+     - d63a5158f92d4f2a2d14be223270a02a and b80807e05911ad561fc9eca3bec97664
+   * - ``6_3_route.odb``
+     - f36e2a726ddf7f61e2573e43ba63a438
+     - c46799bd0e30eabd600b1583bd97249f
+   * - ``6_4_repair.odb``
+     - 33e2f74a68e407f1b34dacaf9b904dd6
+     - ae2955086e0a451e26f71a8ca53575c2
+   * - ``6_5_eco.odb``
+     - c3cd24d1f4763e1eb33ab7cc3086b804
+     - 1b0943b13959b8d3ff48dd76c5629a54
+   * - ``6_final.odb``
+     - 9865222c260567010830ef39c1e89cff
+     - 2faf5b6061853eb835b1318e449e0248
+   * - ``6_final.def`` and ``6_final.v``
+     - 2f0fcf37 and f6de4de8 (first eight digits)
+     - the same
+
+The GDS files of runs 50 and 58 differ only in the dates of 164 structure
+records, by a record-by-record reading of both files. Run 58's patched
+database equals run 57's (e4ba3b47), as do its DEF, netlist, link timing,
+mask comparison and own check results.
+
+Reading signoff's electrical check on the patched layout against the margin
+of 5% under each slew limit found one pin over it::
+
+  slew/func/SS  0 pins over; worst _38679_/B 0.3151 ns (at most 0.32)
+
+against ``place2277/A`` at 0.2989 ns on Release 1.2. Run 57's database is the
+same, so run 57 had it too, and its record did not read the worst pin.
+``_38679_/B`` is a load of ``_17733_``, the "index not 0x00" net that the patch
+took for ``identity`` bit 4. Its driver, a ``NAND2x1``, drives 42.4 um of wire
+to eight loads, seven of them 12 to 15 um south of it. The patch's branch to
+group 16 made the wire 49.1 um and added the NOR2's input, and on signoff's
+extraction the driver's output slew at SS rose from 264.6 to 307.8 ps and the
+far loads' from 268.2 to 315.1 ps. The other rerouted nets stay under 290 ps,
+``_17858_`` at 285.6 ps the highest. Since no cell can be resized, the fix
+leaves ``_17733_`` alone: group 16's unused NAND2 repeats the netlist's NAND2
+from its inputs ``net2423`` and ``_13304_`` and feeds the NOR2 (f2930f0).
+
+Run 59
+------
+
+Run 59 checked out f2930f0 in run 58's folder and ran ``make signoff``, which
+rebuilt only the patch and both sign-offs, in 40 minutes. The patch stage
+closed eight held corners in its first round, one in its second and none in
+its third, touched 34 nets and found no other net's wiring changed among
+33,264. ``reedling_tma-eco`` gave SIGNOFF PASS with 28 checks passed, nets
+rerouted 34, and no cell added, removed, moved or resized.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (run 58)
+     - Patched, run 58
+     - Patched, run 59
+   * - Setup at SS, func (signoff)
+     - +19.6 ps
+     - +19.6 ps
+     - +13.0 ps
+   * - Hold at FF, func and shift (signoff)
+     - +5.2 ps
+     - +5.1 ps
+     - +5.1 ps (5.128)
+   * - Worst slew at SS (signoff)
+     - 298.9 ps
+     - 315.1 ps
+     - 298.9 ps
+   * - Setup at TT and FF, func (signoff)
+     - +179.6 and +258.6 ps
+     - +179.0 and +258.7 ps
+     - +180.0 and +258.8 ps
+   * - Port register skew on clk (signoff)
+     - 20.1 ps
+     - 20.1 ps
+     - 20.1 ps
+   * - Macro clock leads at SS and FF (``make report-clocks``)
+     - 20.0 to 38.6 ps
+     - 20.0 to 38.6 ps
+     - 20.0 to 38.6 ps
+   * - Nets rerouted
+     - not applicable
+     - 32
+     - 34
+   * - Standard cells at full load, idle and quarter load
+     - 11.044 mW, 9.7%, 37.1%
+     - 11.047 mW, 9.7%, 37.1%
+     - 11.048 mW, 9.7%, 37.1%
+
+The slew is back at Release 1.2's worst pin. The cost is setup at SS, whose
+worst path runs from ``u_desc_ingress.read_pointer`` through ``_13304_`` to
+``trie_sram_write_data[1025]``: the NAND2's input and 8.8 um more wire on
+``_13304_`` took its driver's load to 10.2 fF, and the path from +19.6 to +13.0
+ps, 3.0 ps over the margin of +10. The new paths on the flow's extraction of
+run 59 (``make eco-link-timing``, routed) are +72.1 ps into ``spill_lost``'s D,
++92.8 ps at bit 4's scan enable and +77.2 ps at bit 18's at SS, and +56.1 ps
+and +66.4 ps of hold at FF on the links into and out of the new flop. Every own
+check passed on run 59's patched database, ``make report-clocks`` among them,
+with the figures of run 57 (gated flops 98.46%, 5,679 of 5,768, SLVT 3.08%,
+IR drop 1.11%). The GDS comparison again changes 13 masks, M1 to M7 and V1 to
+V6. The patch now uses 17 spare cells, six of them in group 16, and its 34
+nets are the 17 new ones, the 14 existing nets that gain or lose a pin
+(``net2423`` and ``_13304_`` in place of ``_17733_``) and the three tie nets.
+
 What failed or was not run
 --------------------------
 
 - No clean ``make signoff`` of the release commit has run, so no Release 1.3
-  is made. Run 57 rebuilt nothing of Release 1.2 itself, and took run 55's
-  database as the start.
+  is made. Run 58 was clean, but its patch broke the slew margin, and run 59,
+  with the fix, rebuilt nothing of Release 1.2 and took run 58's database as
+  the start. Run 58's release check was stopped unfinished once the slew was
+  found.
+- Run 59 keeps 3.0 ps of setup over the margin at SS, against 9.6 ps before
+  the fix. No other point for the "index not 0x00" term was tried.
+- Run 57's record read signoff's electrical check as passed and did not
+  compare its worst pin with the 5% margin, which run 58's reading found.
 - Run 55's database files differ from run 50's in the router's access-point
   tables from global route on. Its DEF, netlist and reports equal run 50's.
-  The bar of run 50's checksum for the final database is not met bit for bit.
+  Runs 55 and 58 equal each other from detailed routing on, and run 50
+  equals runs 37 and 52. The bar of run 50's checksum for the final database
+  is not met bit for bit.
 - Hold at FF is +5.1 ps after the patch against +5.2 ps before, on the margin
   of +5 ps. The patch stage keeps the clock trunks clear, but every rerouted
   net changes its neighbours' coupling.

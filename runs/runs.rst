@@ -719,3 +719,27 @@ the placed standard cells without taps and filler.
      - 0 (signoff DRC and routing)
      - 31,664
      - The metal-only change for Release 1.3
+   * - 58
+     - 1cfebc7, clean clone
+     - GDS, patch, both sign-offs (SIGNOFF PASS), every own check (PASS), patched slew at SS 315.1 ps against the 5% margin
+     - +19.6 (signoff, func, patched)
+     - 0.0
+     - +5.1 (signoff, patched)
+     - 352.8
+     - 888, as run 55
+     - 0
+     - 0 (signoff DRC and routing)
+     - 31,664
+     - The metal-only change for Release 1.3
+   * - 59
+     - f2930f0 in run 58's folder, not clean
+     - patch on run 58's database, both sign-offs (SIGNOFF PASS), every own check (PASS)
+     - +13.0 (signoff, func, patched)
+     - 0.0
+     - +5.1 (signoff, patched)
+     - 352.8
+     - 888, as run 58
+     - 0
+     - 0 (signoff DRC and routing)
+     - 31,664
+     - The metal-only change for Release 1.3

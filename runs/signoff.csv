@@ -23,11 +23,11 @@ reedling_tma-eco,core_area_um2,41511.4
 reedling_tma-eco,die_area_um2,43502.9
 reedling_tma-eco,excepted_endpoints,84
 reedling_tma-eco,exceptions,14
-reedling_tma-eco,hold_slack_ns,0.005141
+reedling_tma-eco,hold_slack_ns,0.005128
 reedling_tma-eco,max_delays_ns,0.9
 reedling_tma-eco,period_ns,0.909
-reedling_tma-eco,power_mw,34.7649
-reedling_tma-eco,setup_slack_ns,0.019568
+reedling_tma-eco,power_mw,34.7651
+reedling_tma-eco,setup_slack_ns,0.013025
 reedling_tma-eco,synth_cells,29036
 reedling_tma-eco,timed_endpoints,27132
-reedling_tma-eco,wire_length_um,320018
+reedling_tma-eco,wire_length_um,320028
