@@ -9,7 +9,8 @@ Release 1.2's flow; run 56, the patch trials on run 50's final database; run
 patch to run 55's database and signed off both configurations; run 58, a
 clean ``make signoff`` of 1cfebc7, whose patched layout broke the slew margin
 on one net; and run 59, the patch with that net left alone, in run 58's
-folder. Runs 57 and 59 are not clean runs, so no Release 1.3 is made yet.
+folder; and run 60, a trial of another point for one term, which missed
+setup. Runs 57 and 59 are not clean runs, so no Release 1.3 is made yet.
 
 Rebuilding Release 1.2
 ----------------------
@@ -416,6 +417,28 @@ V6. The patch now uses 17 spare cells, six of them in group 16, and its 34
 nets are the 17 new ones, the 14 existing nets that gain or lose a pin
 (``net2423`` and ``_13304_`` in place of ``_17733_``) and the three tie nets.
 
+Run 60, a patch that loads neither net
+--------------------------------------
+
+Run 60 tried to win back the setup that run 59 gave up, with a patch file left
+uncommitted in run 58's folder. The identity read is the AND of
+``_22899_``, an ``AND4x1`` output that is "index 0x00" with part of the read
+decode, and ``_13251_``, the rest of that decode. Group 16's NAND2 took those
+two, and its NOR2, with both inputs joined, inverted the result, so that
+neither ``_17733_`` nor ``_13304_`` took a load. The patch stage routed its 34
+nets with no other net changed, and the flow's timing at the finish stage
+gave::
+
+  setup_wns_ps -16.8
+  hold_wns_ps 5.2
+
+The worst path runs from ``u_desc_ingress.read_pointer`` through the read
+decode into ``_45340_``, the ``AND4x1``, whose output reaches group 16 13 um
+away. With that load the cell took 151 ps, and the path reached bit 4's scan
+enable 16.8 ps late. ``_22899_`` lies on the ingress read path as ``_13304_``
+does, and its driver is weaker. The run was stopped before sign-off, and run
+59's patch stays.
+
 What failed or was not run
 --------------------------
 
@@ -425,7 +448,8 @@ What failed or was not run
   the start. Run 58's release check was stopped unfinished once the slew was
   found.
 - Run 59 keeps 3.0 ps of setup over the margin at SS, against 9.6 ps before
-  the fix. No other point for the "index not 0x00" term was tried.
+  the fix. Run 60's other point for the term missed setup by 16.8 ps, and no
+  third was tried.
 - Run 57's record read signoff's electrical check as passed and did not
   compare its worst pin with the 5% margin, which run 58's reading found.
 - Run 55's database files differ from run 50's in the router's access-point

@@ -743,3 +743,15 @@ the placed standard cells without taps and filler.
      - 0 (signoff DRC and routing)
      - 31,664
      - The metal-only change for Release 1.3
+   * - 60
+     - 86ea2df with bit 4's select from ``_22899_`` and ``_13251_``, uncommitted, in run 58's folder
+     - patch stage and finish, stopped before sign-off
+     - -16.8 (flow, patched)
+     - not read
+     - +5.2 (flow, patched)
+     - 352.8
+     - 888, as run 58
+     - not read
+     - 0 (router)
+     - 31,664
+     - The metal-only change for Release 1.3
