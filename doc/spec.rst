@@ -1281,12 +1281,14 @@ that the netlist already has for ``control_load``, ``count_event[3]`` and
 ``register_write_data[2]``. For ``identity`` bit 4 a NOR of "no register read"
 and "index not 0x00" gives the identity read, the AOI21 and inverter OR it
 with ``scan_en`` into the flop's scan enable, and the AO22 ORs the flop's scan
-input with the inverted ``scan_en``. The "index not 0x00" term comes from the group's
-NAND2, which repeats the netlist's own NAND2x1 for it from the same two inputs.
-That NAND2x1 already drives 42 um of wire to eight loads, and one more load
-there took its slew at SS from 268.2 to 315.1 ps against the limit of 320 ps
-(run 58). ``status`` bit 18 does the same with "index not 0x06" and
-``spill_lost``. In shift both flops see ``scan_en`` high
+input with the inverted ``scan_en``. The "index not 0x00" term comes from
+the group's NAND2, which repeats the netlist's own NAND2x1 for it from the
+same two inputs. That NAND2x1 already drives 42 um of wire to eight loads, and
+one more load there took its slew at SS from 268.2 to 315.1 ps against the
+limit of 320 ps (run 58). One of the two inputs, ``_13304_``, lies on the
+ingress read path, and the NAND2's load on it takes that path's setup slack at
+SS from +19.6 to +13.0 ps (run 59). ``status`` bit 18 does the same with
+"index not 0x06" and ``spill_lost``. In shift both flops see ``scan_en`` high
 and their own scan input, and with ``scan_en`` low they take 1 exactly when
 the bit reads 1 and their data input otherwise.
 
