@@ -12,7 +12,8 @@ the failing case, its severity, the fix now in the specification or, for cases
 27 to 31, in the layout plan, and the bench run or flow run that covers it.
 Bench runs are named by their plusargs. Where a row names the release run, it
 is run 50, the clean run from which Release 1.2 was made, whose database the
-release run 53 signed off.
+release run 53 signed off. Rows E1 to E5 name run 61, the clean run from
+which Release 1.3 is made.
 
 .. list-table::
    :header-rows: 1
@@ -343,7 +344,7 @@ release run 53 signed off.
        isolated lost spill sets the bit and that the bit and
        ``spill_drop_count`` change on the same read (``test=read_stall``,
        seed 9), and signoff's ``equiv`` and ``rtl`` on the patched netlist
-       (run 59).
+       (run 61).
    * - E2
      - The bench already has twelve runs, the most that signoff's design
        check allows, and may not reach inside the design. A new run, or a
@@ -353,7 +354,7 @@ release run 53 signed off.
      - The new checks go inside the existing runs. The bit 26 survivor stays
        listed, as a long counter that no short test reaches.
      - Signoff's ``design``, ``bench``, ``gatesim``, ``coverage`` and
-       ``mutants`` on the patched copy (run 59, and every CI run).
+       ``mutants`` on the patched copy (run 61, and every CI run).
    * - E3
      - A full reroute after the patch moves clock wires. Reroutes have moved
        macro clock leads by up to 21 ps and a shift link's hold from +10.0 to
@@ -368,7 +369,7 @@ release run 53 signed off.
        wiring differs, and reads the macro clock leads and the hold at FF
        before sign-off.
      - The patch stage's wiring comparison, and ``make report-clocks`` and
-       signoff's hold on the patched layout (run 59).
+       signoff's hold on the patched layout (run 61).
    * - E4
      - With the change made on main, and main's flow changed after Release
        1.2, a clean ``make signoff`` builds an all-layer layout of the new
@@ -380,12 +381,11 @@ release run 53 signed off.
        change is a patch in ``eco/`` applied to a copy, with its own sign-off
        configuration, ``reedling_tma-eco``, on the patched copy.
      - A clean ``make signoff`` that rebuilds Release 1.2's final database
-       and then applies the change. Run 58, a clean ``make signoff`` of
-       1cfebc7, rebuilt run 50's DEF, netlist and reports exactly and run 55's
-       database files bit for bit, applied the change and signed off both
-       configurations. Its database files differ from run 50's in the
-       router's pin access tables. The clean run of the release commit, after
-       the patch change that run 58 led to, has not run.
+       and then applies the change. Run 61, a clean ``make signoff`` of
+       65d2dd4 from which Release 1.3 is made, rebuilt run 50's DEF, netlist
+       and reports exactly and run 58's database files bit for bit, applied
+       the change and signed off both configurations. Its database files
+       differ from run 50's in the router's pin access tables.
    * - E5
      - The plan put the new flop on the chain nearest it, which can be the
        host chain in the east gap. There ``host_clk`` arrives at 129.0 ps at
@@ -397,7 +397,7 @@ release run 53 signed off.
        group, and both new links are timed at FF from their placed positions
        before the patch file is written.
      - Scan shift simulation on the patched netlist, and signoff's hold in
-       ``shift`` at FF (run 59).
+       ``shift`` at FF (run 61).
 
 The reading of the layout plan also asked, as minor points, that spare groups
 stand only where the rows can hold them, that the macro clock window be held at

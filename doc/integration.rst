@@ -393,11 +393,12 @@ Scan
 
 The block has full scan in 16 chains, which the flow stitches at placement. No
 chain changes clock. In Release 1.1 the chains follow location, and the four
-reset synchronizer flops are the only flops off them. The flow at this commit
-keeps the flops of each clock gate together on one chain (Reedling-TMA
+reset synchronizer flops are the only flops off them. From Release 1.2 the
+flow keeps the flops of each clock gate together on one chain (Reedling-TMA
 specification, "Scan chains") and adds 25 spare flops with their clocks tied
-low (specification "Spare cells"), which stay off the chains, but no release
-is made from it yet.
+low (specification "Spare cells"), which stay off the chains. The table gives
+Release 1.2's chains, and Release 1.3 adds one flop to chain 0 (`Release 1.3,
+a metal-only change`_).
 
 .. list-table:: Scan chains (release run)
    :header-rows: 1
@@ -424,8 +425,8 @@ The chains hold 5,763 flops. Each flop passes its inverted output to the next
 flop's scan input, so a chain of odd length returns its pattern inverted and a
 chain of even length returns it unchanged. Shift runs at 10 ns on both clocks
 with ``scan_en`` held high, so a load of the longest chain takes 365 cycles,
-3.65 us. ``make check-scan-shift`` shifted all 16 chains on run 9's final
-netlist.
+3.65 us. ``make check-scan-shift`` shifted all 16 chains on the final
+netlists of runs 50 and 61.
 
 ``scan_en`` is held low in functional operation, and neither mode times it.
 While it is high it forces every clock gate open, the macro clock gates
@@ -678,10 +679,17 @@ keep-out and the clock latency of the tables above do not change.
        also loads ``root_bank`` from bit 0, so it must carry the current root
        bank.
 
+The new register is a spare flop on chain 0, between ``root_bank`` and
+``drain_start``. Chain 0 then holds 366 flops, so in Release 1.3 it returns
+its pattern unchanged where Release 1.2's returned it inverted, the chains hold
+5,764 flops, and a load of the longest chain takes 366 cycles, 3.66 us. Test
+patterns made for Release 1.2 must be made again for chain 0. The chain
+listing of Release 1.3 is the one that the patch stage writes.
+
 The Reedling-TMA interface gives the registers in full. The patch rewires 17
 spare cells of groups 03, 16 and 17 and routes 34 nets. Compared layer by layer
 with Release 1.2's GDS, Release 1.3's changes 13 masks and keeps every other
-(``make eco-masks``, run 59).
+(``make eco-masks``, run 61).
 
 .. list-table:: Masks changed by Release 1.3
    :header-rows: 1
@@ -759,7 +767,6 @@ with Release 1.2's GDS, Release 1.3's changes 13 masks and keeps every other
      - 0.7814
 
 V0, V7, M8, V8 and M9 and every layer below M1 are unchanged. The M1 and V1
-changes are the new vias onto the rewired cells' pins. Release 1.3 is not yet
-released: the figures are those of run 59, which applied the patch to run 58's
-clean rebuild of Release 1.2, and no clean run of the release commit has
-finished.
+changes are the new vias onto the rewired cells' pins. The figures are those
+of run 61, the clean run from which Release 1.3 is made. The hand-off views in
+``build/handoff`` are written from the patched database.

@@ -1323,9 +1323,9 @@ patch.
    * - Chain
      - 0, between ``root_bank`` and ``drain_start``
    * - Hold slack of the link in, ``root_bank`` to the new flop, at FF
-     - +46.1 ps placed, +56.1 ps routed (run 59)
+     - +46.1 ps placed, +56.1 ps routed (run 61)
    * - Hold slack of the link out, the new flop to ``drain_start``, at FF
-     - +64.4 ps placed, +66.4 ps routed (run 59)
+     - +64.4 ps placed, +66.4 ps routed (run 61)
 
 The ``DFFHQNx1`` gives only QN, as the chain's ``SDFHx1`` flops do. The flop
 stores the inverse of its D, so the next-state logic gives it the inverted next
@@ -1334,7 +1334,8 @@ new flop's D through the AO22, which does not invert, and the new flop's QN
 drives the next flop's scan input, so the chain still inverts at every stage.
 The patch stage writes the chain listing that the scan checks read. It keeps
 the chain marked as inverting and lists the new flop in its place, so chain 0
-is one flop longer.
+holds 366 flops and, with an even count of inverting stages, returns its
+pattern unchanged.
 
 Routing the patch
 ~~~~~~~~~~~~~~~~~
@@ -1377,7 +1378,7 @@ removed, moved or resized. Every mode and corner is signed off again.
 ``make signoff`` rebuilds Release 1.2's database from a clean checkout, applies
 the change and signs off both configurations.
 
-The figures are run 59's, on the flow's extraction of the patched layout.
+The figures are run 61's, on the flow's extraction of the patched layout.
 
 .. list-table:: Release 1.3 layout figures
    :header-rows: 1

@@ -9,8 +9,9 @@ Release 1.2's flow; run 56, the patch trials on run 50's final database; run
 patch to run 55's database and signed off both configurations; run 58, a
 clean ``make signoff`` of 1cfebc7, whose patched layout broke the slew margin
 on one net; and run 59, the patch with that net left alone, in run 58's
-folder; and run 60, a trial of another point for one term, which missed
-setup. Runs 57 and 59 are not clean runs, so no Release 1.3 is made yet.
+folder; run 60, a trial of another point for one term, which missed
+setup; and run 61, the clean ``make signoff`` of 65d2dd4 from which Release
+1.3 is made.
 
 Rebuilding Release 1.2
 ----------------------
@@ -439,24 +440,134 @@ enable 16.8 ps late. ``_22899_`` lies on the ingress read path as ``_13304_``
 does, and its driver is weaker. The run was stopped before sign-off, and run
 59's patch stays.
 
+Run 61 and Release 1.3
+----------------------
+
+Run 61 was ``make signoff`` of 65d2dd4, which carries run 59's patch, on a
+clean clone with an empty ``build/`` and an empty home folder. It took 2 h 21
+min, 1 h 44 min of it in the frozen flow's stages against run 58's 2 h 39 min,
+with the same thread counts and the same router results. It gave::
+
+  SIGNOFF PASS reedling_tma-eco: 28 passed; not applicable: lock, antenna,
+  rebuilt, levels, faults, record
+  SIGNOFF PASS reedling_tma: 27 passed; not applicable: lock, frozen, antenna,
+  rebuilt, levels, faults, record
+
+Every stage database equals run 58's, the global route one among them, so the
+base is run 58's and run 55's from detailed routing on. Against run 50 it has
+the same DEF, netlist and reports, and different database files from global
+route on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Run 50 (md5)
+     - Run 61 (md5)
+   * - ``5_place.odb``
+     - bb7ca6169910ccc3cffaf2804774902d
+     - the same
+   * - ``6_1_cts.odb``
+     - 4d923070166499a63db50874b82c553c
+     - the same
+   * - ``6_2_groute.odb``
+     - ac671e83271546008db87b4847397e4f
+     - b80807e05911ad561fc9eca3bec97664, as run 58
+   * - ``6_3_route.odb``
+     - f36e2a726ddf7f61e2573e43ba63a438
+     - c46799bd0e30eabd600b1583bd97249f
+   * - ``6_4_repair.odb``
+     - 33e2f74a68e407f1b34dacaf9b904dd6
+     - ae2955086e0a451e26f71a8ca53575c2
+   * - ``6_final.odb``
+     - 9865222c260567010830ef39c1e89cff
+     - 2faf5b6061853eb835b1318e449e0248
+   * - ``6_final.def`` and ``6_final.v``
+     - 2f0fcf37 and f6de4de8 (first eight digits)
+     - the same
+
+The patch stage closed eight held corners in its first round and one in its
+second, routed the 34 nets with no router violation in its third, and found
+33,264 other nets with their wiring and pins unchanged. The patched database is
+31709517 (first eight digits). Its figures in ``runs/signoff.csv`` equal run
+59's, and so do the clock report, the link timing, the mask comparison and
+every own check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (run 61, base)
+     - Release 1.3 (run 61, patched)
+   * - Setup at SS, func (signoff)
+     - +19.6 ps
+     - +13.0 ps
+   * - Setup at TT and FF, func (signoff)
+     - +179.6 and +258.6 ps
+     - +180.0 and +258.8 ps
+   * - Setup at SS, shift (signoff)
+     - +704.8 ps
+     - +704.8 ps
+   * - Hold at FF, func and shift (signoff)
+     - +5.2 ps (5.242)
+     - +5.1 ps (5.128)
+   * - Worst slew at SS (signoff)
+     - 298.9 ps at ``place2277/A``
+     - 298.9 ps at ``place2277/A``
+   * - Port register skew on clk at SS (signoff)
+     - 20.1 ps
+     - 20.1 ps
+   * - Clock pin slew at TT (signoff)
+     - 38.9 ps, 5,767 pins
+     - 38.9 ps, 5,768 pins
+   * - Macro clock leads at SS and FF (``make report-clocks``)
+     - 20.0 to 38.6 ps
+     - 20.0 to 38.6 ps
+   * - Static IR drop at full load (signoff)
+     - 1.11%
+     - 1.11%
+   * - Nets rerouted, cells added, removed, moved or resized (signoff frozen)
+     - not applicable
+     - 34, and 0
+   * - Standard cells at full load, idle and quarter load
+     - 11.044 mW, 9.7%, 37.1%
+     - 11.048 mW, 9.7%, 37.1%
+   * - Clock network at full load
+     - 3.686 mW
+     - 3.689 mW
+
+On the flow's extraction (``make eco-link-timing``, routed) the new paths
+have +72.1 ps into ``spill_lost``'s D, +92.8 ps at bit 4's scan enable and
++77.2 ps at bit 18's at SS, and +56.1 and +66.4 ps of hold at FF on the links
+into and out of the new flop. The own checks on the patched database gave
+gated flops 98.46% (5,679 of 5,768), SLVT 3.08%, no SRAM enable violation,
+no unknown of 2,380 reset samples, 16 of 16 chains shifting with 5,764 flops,
+and ``make report-clocks`` PASS. The GDS comparison changes 13 masks, M1 to
+M7 and V1 to V6, and ``make views`` wrote the hand-off views from the patched
+database and read each back.
+
+Release 1.3 is the commit that adds this record and the documents to
+65d2dd4.
+
 What failed or was not run
 --------------------------
 
-- No clean ``make signoff`` of the release commit has run, so no Release 1.3
-  is made. Run 58 was clean, but its patch broke the slew margin, and run 59,
-  with the fix, rebuilt nothing of Release 1.2 and took run 58's database as
-  the start. Run 58's release check was stopped unfinished once the slew was
-  found.
-- Run 59 keeps 3.0 ps of setup over the margin at SS, against 9.6 ps before
-  the fix. Run 60's other point for the term missed setup by 16.8 ps, and no
+- Run 58's patch broke the slew margin, and its release check was stopped
+  unfinished once the slew was found. Runs 57 and 59 rebuilt nothing of
+  Release 1.2. Run 61 is the clean run of the release commit.
+- The patch keeps 3.0 ps of setup over the margin at SS (runs 59 and 61),
+  against 9.6 ps before the fix. Run 60's other point for the term missed setup by 16.8 ps, and no
   third was tried.
 - Run 57's record read signoff's electrical check as passed and did not
   compare its worst pin with the 5% margin, which run 58's reading found.
 - Run 55's database files differ from run 50's in the router's access-point
   tables from global route on. Its DEF, netlist and reports equal run 50's.
-  Runs 55 and 58 equal each other from detailed routing on, and run 50
+  Runs 55, 58 and 61 equal each other from detailed routing on, and run 50
   equals runs 37 and 52. The bar of run 50's checksum for the final database
-  is not met bit for bit.
+  is not met bit for bit by run 61. The global route stage's ``pin_access``
+  runs on several threads, and the candidate lists may depend on their order.
+  This was not tried with one thread, since the frozen flow's scripts stay as
+  Release 1.2's.
 - Hold at FF is +5.1 ps after the patch against +5.2 ps before, on the margin
   of +5 ps. The patch stage keeps the clock trunks clear, but every rerouted
   net changes its neighbours' coupling.

@@ -755,3 +755,15 @@ the placed standard cells without taps and filler.
      - 0 (router)
      - 31,664
      - The metal-only change for Release 1.3
+   * - 61
+     - 65d2dd4, clean clone
+     - GDS, patch, both sign-offs (SIGNOFF PASS), every own check (PASS), views; Release 1.3 is made from it
+     - +13.0 (signoff, func, patched)
+     - 0.0
+     - +5.1 (signoff, patched)
+     - 352.8
+     - 888, as run 58, whose final DEF it equals
+     - 0
+     - 0 (signoff DRC and routing)
+     - 31,664
+     - The metal-only change for Release 1.3
