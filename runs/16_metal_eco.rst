@@ -547,7 +547,25 @@ M7 and V1 to V6, and ``make views`` wrote the hand-off views from the patched
 database and read each back.
 
 Release 1.3 is the commit that adds this record and the documents to
-65d2dd4.
+65d2dd4, b347e10.
+
+Run 62, the release run
+-----------------------
+
+Run 62 ran ``signoff run signoff/reedling_tma_eco.toml --release`` from the
+repository at the release commit b347e10, with ``build/`` on run 61's folder
+and an output folder of its own. It took 6 min 35 s, compared the lock and
+the record, and passed::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  frozen       11 of 11 items passed, 142 s
+  PASS  goals        7 of 7 items passed, 0 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS reedling_tma-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures are those of run 61 in ``runs/signoff.csv``. The frozen design's
+configuration was not run with ``--release`` again, since Release 1.2's
+release run 53 covers it and run 61 rebuilt its DEF and netlist.
 
 What failed or was not run
 --------------------------
@@ -575,6 +593,11 @@ What failed or was not run
   flops' scan enable. In capture mode the flops act as in function, and a
   test pattern generator must know that their scan enable is not ``scan_en``
   alone.
+- Signoff's ``rtl`` check proves 1,955 of the 1,956 macro inputs of the
+  patched netlist against its RTL, and 1,954 on Release 1.2's. The rest,
+  ``addr_in[6]`` of trie level 7's macro, and on Release 1.2 also
+  ``addr_in[5]`` of level 4's, rest on 64 random runs of 20,000 cycles with
+  no difference, so the comparison is not a full proof for them.
 - Signoff's DRC deck ran on 92 of the die's 456 windows. Its routing check,
   which passed, covers the whole die.
 - The chain listing marks chain 0 as inverting, and the scan shift check

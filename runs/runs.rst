@@ -767,3 +767,15 @@ the placed standard cells without taps and filler.
      - 0 (signoff DRC and routing)
      - 31,664
      - The metal-only change for Release 1.3
+   * - 62
+     - b347e10, release run on run 61's database
+     - signoff ``--release`` on ``reedling_tma-eco`` (SIGNOFF PASS, lock and record compared)
+     - +13.0 (signoff, func, patched)
+     - 0.0
+     - +5.1 (signoff, patched)
+     - 352.8
+     - 888, as run 61
+     - 0
+     - 0 (signoff DRC and routing)
+     - 31,664
+     - The metal-only change for Release 1.3
