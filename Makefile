@@ -15,7 +15,6 @@ design_info = $(shell $(PYTHON) flow/design_info.py $(DESIGN_JSON) $(1) 2>/dev/n
 export DESIGN_TOP := $(call design_info,top)
 export RTL_FILES := $(call design_info,files)
 export RTL_INCLUDES := $(call design_info,inc)
-export CLOCK_PERIOD_PS := $(call design_info,period_ps)
 SDC_FILE ?= $(call design_info,flow_sdc)
 export SDC_FILE := $(SDC_FILE)
 
@@ -76,7 +75,7 @@ OPENROAD_RUN := $(OPENROAD) -threads $(THREADS) -no_init -exit
 OPENROAD_PYTHON := $(OPENROAD) -python -threads $(THREADS) -no_init -exit
 
 SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl
-SYNTH_SETTINGS = $(DESIGN_TOP) $(SYNTH_VT) $(DONT_USE_CELLS) $(CLOCK_PERIOD_PS)
+SYNTH_SETTINGS = $(DESIGN_TOP) $(SYNTH_VT) $(SYNTH_MAP_VT) $(DONT_USE_CELLS) $(CLOCK_PERIOD_PS)
 
 $(SYNTH_NETLIST).md5: FORCE
 	$(call content_stamp,$(SYNTH_INPUTS),$(SYNTH_SETTINGS))
@@ -160,11 +159,6 @@ FORCE:
 clean_flow:
 	rm -rf $(FLOW_DIR)
 
-# The hand-off views are Release 1.3's, written from the patched database.
-VIEWS_DB ?= build/eco/flow/7_final.odb
-VIEWS_NETLIST ?= build/eco/flow/7_final.v
-VIEWS_GDS ?= build/eco/flow/7_final.gds
-
 # bench and model
 include tb/bench.mk
 include model/model.mk
@@ -177,20 +171,21 @@ include eco/source.mk
 include eco/layout.mk
 include eco/checks.mk
 
-# Continuous integration: the function checks with coverage and mutants, on the frozen design
-# and on the patched copy of the metal-only change, the flow through placement, the floorplan
-# and scan rules, and signoff's early run on the placed database.
+# Continuous integration: the function checks with coverage and mutants, the model's own test,
+# the flow through placement, the floorplan and scan rules, and signoff's early run on the placed
+# database in both speed grades.
 CI_DIR := build/ci
 SIGNOFF_CONFIG := signoff/reedling_tma.toml
+FAST_SIGNOFF_CONFIG := signoff/reedling_tma_fast.toml
 
 .PHONY: ci
 ci: macro-views
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
-	$(MAKE) eco-model-test
-	$(MAKE) eco-function
+	$(MAKE) model-test
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DB) --out $(CI_DIR)/early
+	signoff run $(FAST_SIGNOFF_CONFIG) --early $(PLACE_DB) --out $(CI_DIR)/early_fast
 
 # IR drop sources, one set of points on each bump's own straps, written from the power grid
 SOURCES_CONFIG := signoff/reedling_tma.sources.toml
@@ -199,27 +194,22 @@ SOURCES_CONFIG := signoff/reedling_tma.sources.toml
 bump-sources: $(PDN_DB)
 	$(OPENROAD_PYTHON) flow/bump_sources.py $(PDN_DB) $(SOURCES_CONFIG)
 
-# The whole sign-off: the flow to Release 1.2's GDS and the metal-only patch on it, then two
-# sequences side by side. One signs off Release 1.2's database with signoff, the project's own
-# checks and its reports; the other signs off the patched database with the patch's own
-# configuration, the same checks and reports, the mask comparison and the link timing. The
-# hand-off views are the patched layout's. Every part runs, and the target fails if any failed.
-# It takes hours.
-.PHONY: signoff signoff-base signoff-eco
+# The whole sign-off: the flow to the GDS, then two sequences side by side. One signs off the
+# standard grade with signoff, the project's own checks and its reports; the other signs off the
+# fast grade with signoff. Every part runs, and the target fails if any failed. It takes hours.
+.PHONY: signoff signoff-standard signoff-fast
 signoff: macro-views
 	$(MAKE) gds
 	$(MAKE) bump-sources
-	$(MAKE) eco-synth
-	$(MAKE) eco-gds
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-base > build/signoff_base.log 2>&1 & base=$$!; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	wait $$base || status=1; \
-	cat build/signoff_base.log; \
+	$(MAKE) --no-print-directory signoff-fast > build/signoff_fast.log 2>&1 & fast=$$!; \
+	$(MAKE) --no-print-directory signoff-standard || status=1; \
+	wait $$fast || status=1; \
+	cat build/signoff_fast.log; \
 	$(MAKE) views || status=1; \
 	exit $$status
 
-signoff-base:
+signoff-standard:
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --record || status=1; \
 	$(MAKE) check-floorplan CHECK_DB=$(FINAL_DB) || status=1; \
@@ -229,12 +219,5 @@ signoff-base:
 	$(MAKE) timing-report || status=1; \
 	exit $$status
 
-signoff-eco:
-	@status=0; \
-	$(MAKE) eco-report || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) --record || status=1; \
-	$(MAKE) eco-check-own || status=1; \
-	$(MAKE) eco-link-timing || status=1; \
-	$(MAKE) eco-masks || status=1; \
-	$(MAKE) eco-reports || status=1; \
-	exit $$status
+signoff-fast:
+	@signoff run $(FAST_SIGNOFF_CONFIG) --record

@@ -33,8 +33,11 @@ check-scan-shift:
 	$(call own_check,scan_shift,$(PYTHON) checks/scan_shift.py $(OWN_NETLIST) --chains $(OWN_CHAINS) \
 	  $(SPARE_PATCH_ARGUMENT) --out $(OWN_DIR)/scan_shift)
 
+# The power bars stand at the standard grade's clock, where the specification sets them.
+POWER_GRADE ?= standard
+
 check-power: macro-views
-	$(call own_check,power_ratios,$(PYTHON) checks/power_ratios.py $(OWN_DB) $(if $(OWN_SPEF),--spef $(OWN_SPEF)) \
+	$(call own_check,power_ratios,env SPEED_GRADE=$(POWER_GRADE) $(PYTHON) checks/power_ratios.py $(OWN_DB) $(if $(OWN_SPEF),--spef $(OWN_SPEF)) \
 	  --design $(OWN_DESIGN) --views $(VIEWS_DIR) --out $(OWN_DIR)/power_ratios)
 
 # every check runs, and the target fails if any of them failed

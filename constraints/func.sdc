@@ -1,7 +1,24 @@
-# core and host clocks
-create_clock -name clk -period 909 [get_ports clk]
-set_clock_uncertainty -setup 27.3 [get_clocks clk]
+# core clock of the speed grade
+# The standard grade's setup uncertainty is written out, since 3% of 909 ps rounds to 27.27 ps,
+# under the specification's 27.3 ps.
+switch $::env(SPEED_GRADE) {
+    standard {
+        set core_period 909
+        set core_setup_uncertainty 27.3
+    }
+    fast {
+        set core_period 833
+        set core_setup_uncertainty 25
+    }
+    default {
+        error "speed grade '$::env(SPEED_GRADE)' is neither standard nor fast"
+    }
+}
+create_clock -name clk -period $core_period [get_ports clk]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# host clock
 
 create_clock -name host_clk -period 2500 [get_ports host_clk]
 set_clock_uncertainty -setup 75 [get_clocks host_clk]
@@ -72,8 +89,8 @@ set_output_delay {*}$host_reference -min 0 $host_scan_output
 # asynchronous resets
 set reset_inputs [get_ports {rst_n host_rst_n}]
 
-# The resets are asynchronous at the pins and are released through u_core_reset_sync and u_host_reset_sync. Assertion is bounded instead of being timed against either clock.
-set_max_delay 900 -ignore_clock_latency -from $reset_inputs
+# The resets are asynchronous at the pins and are released through u_core_reset_sync and u_host_reset_sync. Assertion is bounded instead of being timed against either clock. This bound and the crossing bounds below are 830 ps in both speed grades and every mode, within the fast grade's ceiling of 0.83 ns.
+set_max_delay 830 -ignore_clock_latency -from $reset_inputs
 # Removal at the synchronizer clears is not checked because the second flop retimes the release.
 set_false_path -hold -from $reset_inputs
 
@@ -90,11 +107,11 @@ set host_to_core [get_pins {
 }]
 
 # The Gray write pointer, the core reset and the core stop flag enter host_clk through two-flop synchronizers. The bound keeps the pointer bits within one clk period of each other.
-set_max_delay 900 -ignore_clock_latency -from [get_clocks clk] -to $core_to_host
+set_max_delay 830 -ignore_clock_latency -from [get_clocks clk] -to $core_to_host
 # A first synchronizer stage samples asynchronously, so a hold check against host_clk has no meaning there.
 set_false_path -hold -from [get_clocks clk] -to $core_to_host
 
 # The Gray read pointer, the host reset and the host stop flag enter clk through two-flop synchronizers. The bound keeps the pointer bits well within one host_clk period of each other.
-set_max_delay 900 -ignore_clock_latency -from [get_clocks host_clk] -to $host_to_core
+set_max_delay 830 -ignore_clock_latency -from [get_clocks host_clk] -to $host_to_core
 # A first synchronizer stage samples asynchronously, so a hold check against clk has no meaning there.
 set_false_path -hold -from [get_clocks host_clk] -to $host_to_core

@@ -58,8 +58,8 @@ set_output_delay {*}$host_reference -min 0 $host_outputs
 # asynchronous resets
 set reset_inputs [get_ports {rst_n host_rst_n}]
 
-# The resets are asynchronous at the pins and are released through u_core_reset_sync and u_host_reset_sync. Assertion is bounded instead of being timed against either clock.
-set_max_delay 900 -ignore_clock_latency -from $reset_inputs
+# The resets are asynchronous at the pins and are released through u_core_reset_sync and u_host_reset_sync. Assertion is bounded instead of being timed against either clock. This bound and the crossing bounds below are 830 ps in both speed grades and every mode, within the fast grade's ceiling of 0.83 ns.
+set_max_delay 830 -ignore_clock_latency -from $reset_inputs
 # Removal at the synchronizer clears is not checked because the second flop retimes the release.
 set_false_path -hold -from $reset_inputs
 
@@ -76,11 +76,11 @@ set host_to_core [get_pins {
 }]
 
 # The Gray write pointer, the core reset and the core stop flag enter host_clk through two-flop synchronizers. The bound keeps the pointer bits within one clk period of each other.
-set_max_delay 900 -ignore_clock_latency -from [get_clocks clk] -to $core_to_host
+set_max_delay 830 -ignore_clock_latency -from [get_clocks clk] -to $core_to_host
 # A first synchronizer stage samples asynchronously, so a hold check against host_clk has no meaning there.
 set_false_path -hold -from [get_clocks clk] -to $core_to_host
 
 # The Gray read pointer, the host reset and the host stop flag enter clk through two-flop synchronizers. The bound keeps the pointer bits well within one host_clk period of each other.
-set_max_delay 900 -ignore_clock_latency -from [get_clocks host_clk] -to $host_to_core
+set_max_delay 830 -ignore_clock_latency -from [get_clocks host_clk] -to $host_to_core
 # A first synchronizer stage samples asynchronously, so a hold check against clk has no meaning there.
 set_false_path -hold -from [get_clocks host_clk] -to $host_to_core

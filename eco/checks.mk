@@ -1,6 +1,6 @@
 # own checks on the patched layout
 ECO_CHECK_FLOW := build/eco/flow
-ECO_CHECK_PATCH ?= eco/spill_lost.eco
+ECO_CHECK_PATCH ?= $(ECO_PATCH)
 ECO_CHECK_SETTINGS = CHECK_DB=$(ECO_CHECK_FLOW)/7_final.odb CHECK_CHAINS=$(ECO_CHECK_FLOW)/7_1_patch.chains.json \
   CHECK_DIR=build/eco/checks OWN_DB=$(ECO_CHECK_FLOW)/7_final.odb OWN_SPEF=$(ECO_CHECK_FLOW)/7_final.spef \
   OWN_CHAINS=$(ECO_CHECK_FLOW)/7_1_patch.chains.json OWN_RTL=build/eco/src/rtl OWN_DESIGN=build/eco/design.json \

@@ -6,7 +6,7 @@ import odb
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from compare import cell_differences, net_differences  # noqa: E402
 
-# The finish stage runs on a block that release 1.2 filled already, so its filler placement
+# The finish stage runs on a base that the flow filled already, so its filler placement
 # must add nothing, and nothing else may move or be rewired.
 blocks = []
 for name in (os.environ["ECO_PATCH_DB"], os.environ["ECO_FINAL_DB"]):

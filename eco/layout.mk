@@ -1,6 +1,7 @@
-# metal-only patch of the final layout
+# Metal-only patch of the final layout. No change is open on this base, so ECO_PATCH names no
+# cell patch file until one is.
 
-export ECO_PATCH ?= eco/spill_lost.eco
+export ECO_PATCH ?=
 # the detailed router's threads in the scratch session, which routes the touched nets alone
 export ECO_ROUTE_THREADS ?= 8
 # The router's layers for the patch's nets, the layers on which the held clock trunks are kept
@@ -37,7 +38,7 @@ eco-layout: $(ECO_PATCH_DB)
 eco-finish: $(ECO_FINAL_DB)
 eco-gds: $(ECO_FINAL_GDS)
 
-# The stage reads release 1.2's final database and DEF without naming them as prerequisites,
+# The stage reads the base final database and DEF without naming them as prerequisites,
 # so that it never starts the flow. The stage logs go beside its outputs.
 $(ECO_PATCH_DB).md5 $(ECO_PATCH_DB) $(ECO_FINAL_DB).md5 $(ECO_FINAL_DB) $(ECO_FINAL_GDS).md5 $(ECO_FINAL_GDS): \
   LOG_DIR := $(ECO_LOG_DIR)
@@ -48,6 +49,7 @@ ECO_LAYOUT_SETTINGS = $(ECO_SIGNAL_LAYERS) $(ECO_CLOCK_LAYERS) $(ECO_TRUNK_HALO_
   $(SYNTH_VT) $(MACRO_NAMES)
 
 $(ECO_PATCH_DB).md5: FORCE
+	@test -n "$(ECO_PATCH)" || { echo "no cell patch file: set ECO_PATCH"; exit 1; }
 	@test -f $(ECO_BASE_DB) -a -f $(ECO_BASE_DEF) || { echo "no $(ECO_BASE_DB) or $(ECO_BASE_DEF); run make gds first"; exit 1; }
 	$(call content_stamp,$(ECO_LAYOUT_INPUTS),$(ECO_LAYOUT_SETTINGS))
 
@@ -108,7 +110,7 @@ eco-report:
 	@$(MAKE) --no-print-directory report-clocks CLOCK_DB=$(ECO_FINAL_DB) CLOCK_SPEF=$(ECO_FINAL_SPEF) \
 	  CLOCK_DIR=$(ECO_REPORT_DIR)/clock_report CLOCK_JOBS=1
 
-# Release 1.2's and 1.3's GDS compared layer by layer: the masks that the patch cuts again.
+# The base and patched GDS compared layer by layer: the masks that the patch cuts again.
 ECO_MASK_REPORT := $(ECO_REPORT_DIR)/masks.txt
 
 .PHONY: eco-masks
@@ -158,6 +160,7 @@ eco-reports:
 ECO_FAULT_DIR := build/eco/faults
 
 eco-patch-fault:
+	@test -n "$(ECO_PATCH)" || { echo "patch fault: no cell patch file to damage, set ECO_PATCH"; exit 1; }
 	@mkdir -p $(ECO_FAULT_DIR)
 	@rm -f $(ECO_FAULT_DIR)/damaged.line
 	@awk '!done && $$1 == "pin" {print FNR > "$(ECO_FAULT_DIR)/damaged.line"; $$4 = $$4 "_misspelt"; done = 1} {print}' \

@@ -1,10 +1,11 @@
-# patched copy of the sources for the metal-only change
+# Patched copy of the sources for a metal-only change. No change is open on this base, so
+# ECO_SOURCE_PATCH and ECO_SIGNOFF_CONFIG name nothing until one is.
 
 ECO_DIR := build/eco
 ECO_SOURCE_DIR := $(ECO_DIR)/src
 ECO_DESIGN_JSON := $(ECO_DIR)/design.json
-ECO_SOURCE_PATCH := eco/spill_lost.patch
-ECO_SIGNOFF_CONFIG := signoff/reedling_tma_eco.toml
+ECO_SOURCE_PATCH ?=
+ECO_SIGNOFF_CONFIG ?=
 
 ECO_SOURCE_INPUTS = $(ECO_SOURCE_PATCH) design.json eco/source_design.py \
   $(sort $(shell find rtl tb model -type f -not -path '*/__pycache__/*'))
@@ -14,6 +15,7 @@ ECO_SOURCE_INPUTS = $(ECO_SOURCE_PATCH) design.json eco/source_design.py \
 eco-source: $(ECO_DESIGN_JSON)
 
 $(ECO_DESIGN_JSON).md5: FORCE
+	@test -n "$(ECO_SOURCE_PATCH)" || { echo "no source patch: set ECO_SOURCE_PATCH"; exit 1; }
 	@mkdir -p $(@D)
 	@md5sum $(ECO_SOURCE_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -48,4 +50,5 @@ eco-model-test: eco-source
 	$(MAKE) -C $(ECO_SOURCE_DIR) -f model/model.mk model-test MODEL_BUILD=$(CURDIR)/$(ECO_DIR)/model
 
 eco-function: eco-source
+	@test -n "$(ECO_SIGNOFF_CONFIG)" || { echo "no configuration for the patched design: set ECO_SIGNOFF_CONFIG"; exit 1; }
 	signoff run $(ECO_SIGNOFF_CONFIG) --only design,bench,coverage,mutants --out $(CI_DIR)/eco_function

@@ -332,11 +332,12 @@ proc settle_hold_by_clock_flavours {margin setup_margin} {
     set pins {}
     foreach end {startpoint endpoint} {
       set point [get_property $path_end $end]
-      set cell [get_cells -quiet -of_objects $point]
-      if {$cell eq "" && $end eq "startpoint"} {
+      if {[$point is_top_level_port]} {
+        if {$end eq "endpoint"} break
         lappend pins ""
         continue
       }
+      set cell [get_cells -quiet -of_objects $point]
       if {$cell eq "" || ![is_register $cell]} break
       if {$end eq "endpoint" && [[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
         lappend pins ""

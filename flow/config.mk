@@ -3,8 +3,19 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export MACRO_NAMES ?= fakeram_256x128 fakeregfile_64x64
 export THREADS ?= 4
 
+# speed grade
+# The layout is built at the fast grade's period from synthesis on, so the standard grade has
+# about 76 ps more on every core path. The constraints read the grade from SPEED_GRADE.
+export SPEED_GRADE ?= fast
+standard_period_ps := 909
+fast_period_ps := 833
+export CLOCK_PERIOD_PS := $($(SPEED_GRADE)_period_ps)
+
 # synthesis
 export SYNTH_VT ?= RVT LVT SLVT
+# Synthesis maps to RVT and LVT only. SLVT comes from repair and the timing ECO on the paths
+# that need it, since its leakage at SS is what the quarter-load power ratio can least afford.
+export SYNTH_MAP_VT ?= RVT LVT
 # DFFHQx4 has no scan twin, so flops map to DFFHQN and become SDFH at the scan stage
 export DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 

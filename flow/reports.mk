@@ -4,7 +4,7 @@ REPORT_JOBS ?= 3
 POWER_CHECK_LOG := $(OWN_DIR)/power_ratios.log
 POWER_ACTIVITY := $(OWN_DIR)/power_ratios
 POWER_LOAD := $(REPORTS_DIR)/power/full.load.tsv
-POWER_REPORT = $(PYTHON) flow/power_report.py $(FINAL_DB) --spef $(FINAL_SPEF) --check-log $(POWER_CHECK_LOG) \
+POWER_REPORT = env SPEED_GRADE=$(POWER_GRADE) $(PYTHON) flow/power_report.py $(FINAL_DB) --spef $(FINAL_SPEF) --check-log $(POWER_CHECK_LOG) \
   --activity $(POWER_ACTIVITY) --views $(VIEWS_DIR) --out $(REPORTS_DIR) --jobs $(REPORT_JOBS)
 
 .PHONY: power-report timing-report

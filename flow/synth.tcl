@@ -4,14 +4,14 @@ set platform $::env(PLATFORM_DIR)
 set flow_dir $::env(FLOW_DIR)
 set top $::env(DESIGN_TOP)
 
-# libraries
+# libraries, without SLVT
 set liberty_files {}
-foreach vt $::env(SYNTH_VT) {
+foreach vt $::env(SYNTH_MAP_VT) {
   foreach family {AO INVBUF OA SIMPLE SEQ} {
     lappend liberty_files {*}[glob $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_SS_nldm_*.lib*]
   }
 }
-set flop_liberty [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_[lindex $::env(SYNTH_VT) 0]_SS_nldm_*.lib]
+set flop_liberty [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_[lindex $::env(SYNTH_MAP_VT) 0]_SS_nldm_*.lib]
 set macro_liberty {}
 foreach macro $::env(MACRO_NAMES) {
   lappend macro_liberty $platform/lib/NLDM/$macro.lib

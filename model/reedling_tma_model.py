@@ -40,6 +40,7 @@ PACKET_LIMIT = (1 << 28) - 1
 BYTE_LIMIT = (1 << 40) - 1
 
 IDENTITY = 0x524D_5441_0000_0000
+REGISTER_REVISION = 1
 TIME_PRESCALE_RESET = 1099
 
 REG_IDENTITY = 0x00
@@ -49,6 +50,9 @@ REG_TIME_PRESCALE = 0x03
 REG_TIMESTAMP = 0x04
 REG_WRITE_HIGH = 0x05
 REG_STATUS = 0x06
+
+STATUS_SPILL_LOST = 18
+CONTROL_CLEAR_LOST = 2
 
 COUNTER_INDEX = {
     "descriptor_count": 0x08,
@@ -285,6 +289,7 @@ class ReedlingTma:
         self.allocate_next = 0
         self.queue = []
         self.held_spill = None
+        self.spill_lost = False
 
     def load_trie(self, image):
         for level in range(LEVELS):
@@ -429,6 +434,7 @@ class ReedlingTma:
             return Outcome(key, set_index, None, "spill")
         if self.room() < 1:
             self._bump("spill_drop_count")
+            self.spill_lost = True
             return Outcome(key, set_index, None, "drop")
         self.held_spill = record
         return Outcome(key, set_index, None, "spill")
@@ -540,7 +546,7 @@ class ReedlingTma:
 
     def register_value(self, index):
         if index == REG_IDENTITY:
-            return IDENTITY | self.ways
+            return IDENTITY | (REGISTER_REVISION << 4) | self.ways
         if index == REG_CONTROL:
             return self.root_bank
         if index == REG_DRAIN_INTERVAL:
@@ -554,7 +560,7 @@ class ReedlingTma:
         if index == REG_STATUS:
             walker = min(self.walker_set, SETS - 1)
             return (int(self.drain_running) | (self.epoch << 1) | (walker << 8)
-                    | (int(self.host_down) << 16))
+                    | (int(self.host_down) << 16) | (int(self.spill_lost) << STATUS_SPILL_LOST))
         if index in COUNTER_NAME:
             return self.counters[COUNTER_NAME[index]]
         return 0
@@ -564,6 +570,13 @@ class ReedlingTma:
             self.root_bank = data & 1
             if (data >> 1) & 1:
                 self._request_drain()
+
+            # The block loses a spill at the table's T4, eleven slots after its descriptor's
+            # slot starts, and keeps a loss that lands on the edge of the clear. The model
+            # takes packets in stream order, so it agrees with the block only for a clear
+            # whose slot starts more than eleven slots after that of the last lost spill.
+            if (data >> CONTROL_CLEAR_LOST) & 1:
+                self.spill_lost = False
         elif index == REG_DRAIN_INTERVAL:
             self.drain_interval = data & MASK24
         elif index == REG_TIME_PRESCALE:

@@ -5,9 +5,9 @@ from collections import defaultdict
 import make_cases
 from reedling_tma_model import (
     BYTE_LIMIT, COUNTER_INDEX, FAMILY_IPV4, FAMILY_IPV6, IDENTITY, LAST_LEVEL,
-    MASK64, PACKET_LIMIT, QUEUE_WORDS, REG_CONTROL, REG_DRAIN_INTERVAL,
+    MASK64, REGISTER_REVISION, PACKET_LIMIT, QUEUE_WORDS, REG_CONTROL, REG_DRAIN_INTERVAL,
     REG_IDENTITY, REG_STATUS, REG_TIME_PRESCALE, REG_TIMESTAMP, REG_WRITE_HIGH,
-    SPACE_REGISTER, SPACE_TABLE, SPACE_TRIE, UNRESOLVED_ID,
+    SPACE_REGISTER, SPACE_TABLE, SPACE_TRIE, STATUS_SPILL_LOST, UNRESOLVED_ID,
     ReedlingTma, StreamHeld, crc8, decode_export, entry_fields, entry_word,
     expected_totals, export_totals, ipv4_field, leaf_word, merge_totals,
     node_word, read_packet, table_address, traffic_packet, trie_address,
@@ -308,7 +308,7 @@ class TableTest(unittest.TestCase):
     def test_ways_parameter(self):
         for ways in (2, 3, 4):
             model = flat_model(ways)
-            self.assertEqual(model.read_register(REG_IDENTITY), IDENTITY | ways)
+            self.assertEqual(model.read_register(REG_IDENTITY), IDENTITY | REGISTER_REVISION << 4 | ways)
             pairs = PAIRS_BY_SET[99]
             actions = [send(model, pair).action for pair in pairs[:ways + 1]]
             self.assertEqual(actions, ["allocate"] * ways + ["spill"])
@@ -522,6 +522,76 @@ class ReadReservationTest(unittest.TestCase):
         self.assertEqual(model.counters["spill_drop_count"], 1)
         model.set_host_ready(True)
         self.assertEqual(len(model.exported()), QUEUE_WORDS)
+
+
+class SpillLostTest(unittest.TestCase):
+
+    def full_queue(self, model, set_index):
+        pairs = PAIRS_BY_SET[set_index]
+        for pair in pairs[:4]:
+            send(model, pair)
+        model.set_host_ready(False)
+        for count in range(QUEUE_WORDS):
+            send(model, pairs[4], 1)
+            model.advance(2)
+        self.assertEqual(model.room(), 0)
+        return pairs
+
+    def lost(self, model):
+        return model.read_register(REG_STATUS) >> STATUS_SPILL_LOST & 1
+
+    def test_identity(self):
+        self.assertEqual(ReedlingTma().read_register(REG_IDENTITY), 0x524D_5441_0000_0014)
+
+    def test_set_by_one_loss(self):
+        model = flat_model()
+        self.assertEqual(self.lost(model), 0)
+        pairs = self.full_queue(model, 77)
+        self.assertEqual(send(model, pairs[5], 2).action, "drop")
+        model.set_host_ready(True)
+        self.assertEqual(model.counters["spill_drop_count"], 1)
+        self.assertEqual(self.lost(model), 1)
+
+    def test_spills_not_lost(self):
+        model = flat_model()
+        pairs = PAIRS_BY_SET[77]
+        for pair in pairs[:4]:
+            send(model, pair)
+        for length in range(1, 9):
+            self.assertEqual(send(model, pairs[5], length).action, "spill")
+        self.assertEqual(self.lost(model), 0)
+
+    def test_held_until_cleared(self):
+        model = flat_model()
+        pairs = self.full_queue(model, 77)
+        send(model, pairs[5], 2)
+        model.set_host_ready(True)
+
+        # traffic, a drain and writes that do not set control bit 2
+        for pair in pairs[:4]:
+            send(model, pair)
+        model.write_register(REG_WRITE_HIGH, 1 << 2)
+        model.write_register(REG_STATUS, MASK64)
+        model.write_register(REG_CONTROL, 0)
+        model.start_drain()
+        model.finish_drain()
+        self.assertEqual(self.lost(model), 1)
+
+        # the clearing write loads root_bank, and bit 2 reads 0
+        for bank in (1, 0):
+            model.write_register(REG_CONTROL, 1 << 2 | bank)
+            self.assertEqual(model.read_register(REG_CONTROL), bank)
+            self.assertEqual(self.lost(model), 0)
+
+    def test_core_reset(self):
+        model = flat_model()
+        pairs = self.full_queue(model, 77)
+        send(model, pairs[5], 2)
+        model.set_host_ready(True)
+        self.assertEqual(self.lost(model), 1)
+        model.reset()
+        self.assertEqual(self.lost(model), 0)
+        self.assertEqual(model.counters["spill_drop_count"], 0)
 
 
 class DrainTest(unittest.TestCase):

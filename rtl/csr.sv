@@ -40,6 +40,7 @@ module csr
 
   localparam int unsigned COUNTERS = 13;
   localparam logic [63:0] IDENTITY = 64'h524D_5441_0000_0000;
+  localparam logic [3:0]  REGISTER_REVISION = 4'd1;
   localparam logic [15:0] TIME_PRESCALE_RESET = 16'd1099;
 
   // prescaler on the ungated clock
@@ -123,11 +124,16 @@ module csr
     .gated_clk  (cluster_clk)
   );
 
-  // control and drain start
+  // control, drain start and lost spill flag
   logic timer_held;
   logic marker_seen;
+  logic spill_drop_seen;
+  logic spill_lost_clear;
+  logic spill_lost;
 
   assign marker_seen = count_event[7];
+  assign spill_drop_seen = count_event[3];
+  assign spill_lost_clear = control_load & register_write_data[2];
 
   assign drain_start_next = (control_load & register_write_data[1]) | timer_due;
 
@@ -136,6 +142,7 @@ module csr
       root_bank <= 1'b0;
       drain_start <= 1'b0;
       timer_held <= 1'b0;
+      spill_lost <= 1'b0;
     end else begin
       if (control_load) begin
         root_bank <= register_write_data[0];
@@ -145,6 +152,14 @@ module csr
         timer_held <= 1'b1;
       end else if (marker_seen) begin
         timer_held <= 1'b0;
+      end
+
+      // A loss in the cycle of a clearing write is kept, so that no lost
+      // spill goes unreported.
+      if (spill_drop_seen) begin
+        spill_lost <= 1'b1;
+      end else if (spill_lost_clear) begin
+        spill_lost <= 1'b0;
       end
     end
   end
@@ -300,7 +315,7 @@ module csr
   always_comb begin
     register_read_data = '0;
     case (register_index)
-      REG_IDENTITY: register_read_data = IDENTITY | 64'(WAYS);
+      REG_IDENTITY: register_read_data = IDENTITY | (64'(REGISTER_REVISION) << 4) | 64'(WAYS);
       REG_CONTROL: register_read_data[0] = root_bank;
       REG_DRAIN_INTERVAL: register_read_data[23:0] = drain_interval;
       REG_TIME_PRESCALE: register_read_data[15:0] = time_prescale;
@@ -312,6 +327,7 @@ module csr
         register_read_data[15:8] = walker_set;
         register_read_data[16] = host_down;
         register_read_data[17] = clear_busy;
+        register_read_data[18] = spill_lost;
       end
       default: begin
         for (int k = 0; k < COUNTERS; k++) begin

@@ -1,11 +1,3 @@
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
 # The kit's Liberty views charge each macro's clock pin about 3 mW. The copies
 # written by flow/macro_views.py carry the same timing without power groups, so
 # power and IR count each macro at the figure in power.macro_mw.
@@ -18,9 +10,6 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeregfile_64x64"
 lib = "build/views/fakeregfile_64x64.lib"
 model = ["tb/models/fakeregfile_64x64.sv"]
-
-[power]
-workload = "test=full"
 
 # Outside shift the chain ends keep the shift budget's share of their clock's
 # period, which is 3 ns of 10 ns.

@@ -130,6 +130,15 @@ module reedling_tma_tb;
   longint count_bad = 0;
   longint reads_accepted = 0;
 
+  // The lost spill flag is known unless a spill may have been lost since the last
+  // reading at rest. While it is known, spill_drop_count holds its value from that
+  // reading, and the flag is set exactly when the count moved since the last clear.
+  bit spill_lost = 1'b0;
+  bit spill_lost_known = 1'b1;
+  longint drops_at_rest = 0;
+  longint drops_at_clear = 0;
+  bit drops_at_clear_known = 1'b1;
+
   // block state as of the last queued packet
   logic pushed_root_bank = 1'b0;
   logic [63:0] pushed_write_high = '0;
@@ -697,6 +706,7 @@ module reedling_tma_tb;
       end
       if (drop_allowed_mode) begin
         key_drop_allowed[key] = 1'b1;
+        spill_lost_known = 1'b0;
       end
     endfunction
 
@@ -721,7 +731,14 @@ module reedling_tma_tb;
 
     static function automatic void accept_register_write(input logic [7:0] index, input logic [63:0] value);
       case (index)
-        REG_CONTROL: root_bank = value[0];
+        REG_CONTROL: begin
+          root_bank = value[0];
+          if (value[CONTROL_CLEAR_LOST]) begin
+            spill_lost = 1'b0;
+            drops_at_clear = drops_at_rest;
+            drops_at_clear_known = spill_lost_known;
+          end
+        end
         REG_DRAIN_INTERVAL: drain_interval = value[23:0];
         REG_TIME_PRESCALE: begin
           time_prescale = value[15:0];
@@ -775,6 +792,8 @@ module reedling_tma_tb;
         REG_TIMESTAMP: expect_entry.kind = EXPECT_TIMESTAMP;
         REG_WRITE_HIGH: expect_entry.value[63:0] = write_high;
         REG_STATUS: begin
+          expect_entry.mask[STATUS_SPILL_LOST] = spill_lost_known;
+          expect_entry.value[STATUS_SPILL_LOST] = spill_lost;
           expect_entry.mask[17:16] = 2'd0;
           expect_entry.mask[15:8] = 8'd0;
           expect_entry.mask[1:0] = 2'd0;
@@ -1113,6 +1132,11 @@ module reedling_tma_tb;
       count_descriptors = 0;
       count_unresolved = 0;
       count_bad = 0;
+      spill_lost = 1'b0;
+      spill_lost_known = 1'b1;
+      drops_at_rest = 0;
+      drops_at_clear = 0;
+      drops_at_clear_known = 1'b1;
       drain_records = 0;
       overflow_records = 0;
       spill_records = 0;
@@ -1371,6 +1395,17 @@ module reedling_tma_tb;
       end
     endfunction
 
+    // the lost spill flag as read at rest, against spill_drop_count read just before it
+    static function automatic void settle_spill_lost(input longint drops, input logic flag);
+      if (drops_at_clear_known && flag != (drops != drops_at_clear)) begin
+        fail($sformatf("status bit %0d reads %0d at rest with spill_drop_count %0d, and %0d at the last clear",
+                       STATUS_SPILL_LOST, flag, drops, drops_at_clear));
+      end
+      spill_lost = flag;
+      spill_lost_known = 1'b1;
+      drops_at_rest = drops;
+    endfunction
+
     // counters after the export side has gone quiet, with no host reset since the core reset
     static task automatic check_counters(input longint saturates, input longint overruns,
                                          input bit drops_allowed);
@@ -1400,6 +1435,7 @@ module reedling_tma_tb;
         fail($sformatf("status reads %06h at rest, expected epoch %0d and no drain, host reset or clear walk",
                        value, markers[0]));
       end
+      settle_spill_lost(drops, value[STATUS_SPILL_LOST]);
     endtask
 
     // start of every run
@@ -1935,6 +1971,238 @@ module reedling_tma_tb;
       end
     endtask
 
+    // Spills of one full set, back to back, so that consecutive ones pair into one word.
+    // With the host stalled they fill the export queue, and every spill after that is
+    // lost, until the host takes words again.
+    static function automatic void push_spills(input int count);
+      for (int i = 0; i < count; i++) begin
+        push_packet(descriptor_packet(stream_source[i % stream_source.size()],
+                                      stream_destination[i % stream_source.size()], random_length()), 0);
+      end
+    endfunction
+
+    static task automatic stall_host();
+      ready_mode = READY_STALLED;
+      wait_cycles(100);
+    endtask
+
+    // the pipeline holds no spill once this returns
+    static task automatic release_host();
+      wait_queue_empty();
+      wait_cycles(4 * SPILL_LOSS_SLOTS + 20);
+      drop_allowed_mode = 1'b0;
+      ready_mode = READY_ALWAYS;
+      wait_export_idle();
+    endtask
+
+    // spill_drop_count and the flag in consecutive slots
+    static task automatic poll_spill_lost(output longint drops, output logic flag);
+      logic [15:0] count_tag;
+      logic [15:0] status_tag;
+      logic [127:0] word;
+      longint cycle;
+      count_tag = push_read(SPACE_REGISTER, {8'd0, REG_SPILL_DROP_COUNT}, EXPECT_STORE, '0, '0);
+      status_tag = push_read(SPACE_REGISTER, {8'd0, REG_STATUS}, EXPECT_STORE, '0, '0);
+      wait_response(count_tag, word, cycle);
+      drops = longint'(word[31:0]);
+      wait_response(status_tag, word, cycle);
+      flag = word[STATUS_SPILL_LOST];
+    endtask
+
+    static task automatic read_spill_lost(output longint drops, output logic flag);
+      logic [63:0] value;
+      read_counter(REG_SPILL_DROP_COUNT, drops);
+      read_register(REG_STATUS, value);
+      flag = value[STATUS_SPILL_LOST];
+    endtask
+
+    // A clearing write loads root_bank from bit 0 like every write to control, and bit 2
+    // reads back as zero.
+    static task automatic clear_spill_lost(input logic bank);
+      logic [63:0] value;
+      write_register(REG_CONTROL, 64'(bank) | (64'd1 << CONTROL_CLEAR_LOST));
+      read_register(REG_CONTROL, value);
+      if (value != 64'(bank)) begin
+        fail($sformatf("control reads %016h after a clearing write with root_bank %0d", value, bank));
+      end
+      read_register(REG_STATUS, value);
+      if (value[STATUS_SPILL_LOST]) begin
+        fail("status bit 18 is still set after a clearing write at rest");
+      end
+    endtask
+
+    // The clearing write starts the given number of slots after a descriptor whose spill
+    // is lost, with every slot between them taken by a hit. At SPILL_LOSS_SLOTS the loss
+    // and the clear land on one edge, and the loss wins. A slot later the clear wins.
+    static task automatic clear_against_loss(input int set, input int slots, input logic bank,
+                                             ref int hit_source [$], ref int hit_destination [$]);
+      int source;
+      int destination;
+      logic [31:0] key;
+      longint drops;
+      logic flag;
+      logic [63:0] value;
+      bit expected;
+      stall_host();
+      drop_allowed_mode = 1'b1;
+      push_spills(2 * 64 + 16);
+      wait_queue_empty();
+      wait_cycles(4 * SPILL_LOSS_SLOTS);
+
+      // cleared with the queue full, so that only the descriptor below can set it
+      write_register(REG_CONTROL, 64'd1 << CONTROL_CLEAR_LOST);
+      fresh_pair(set, source, destination);
+      key = pair_key(source, destination);
+      push_packet(descriptor_packet(source, destination, random_length()), 0);
+      for (int k = 1; k < slots; k++) begin
+        push_packet(descriptor_packet(hit_source[k % hit_source.size()], hit_destination[k % hit_source.size()],
+                                      random_length()), 0);
+      end
+      write_register(REG_CONTROL, 64'(bank) | (64'd1 << CONTROL_CLEAR_LOST));
+      release_host();
+
+      expected = slots <= SPILL_LOSS_SLOTS;
+      read_register(REG_CONTROL, value);
+      if (value != 64'(bank)) begin
+        fail($sformatf("control reads %016h after a clearing write with root_bank %0d", value, bank));
+      end
+      read_spill_lost(drops, flag);
+      if (received_packets.exists(key) || drops == drops_at_rest) begin
+        fail($sformatf("bench: the spill of key %08h was not lost, spill_drop_count %0d", key, drops));
+      end
+      if (flag != expected) begin
+        fail($sformatf("status bit 18 reads %0d after a clear %0d slots behind a lost spill, expected %0d",
+                       flag, slots, expected));
+      end
+      settle_spill_lost(drops, flag);
+      if (bank) begin
+        write_register(REG_CONTROL, 64'd0);
+      end
+      note($sformatf("clear %0d slots behind a lost spill leaves status bit 18 at %0d", slots, flag));
+    endtask
+
+    static task automatic lost_spill_flag();
+      int set;
+      int source;
+      int destination;
+      int hit_source [$];
+      int hit_destination [$];
+      logic [31:0] key;
+      longint taken;
+      int capacity;
+      longint base;
+      longint drops;
+      logic flag;
+      logic [63:0] value;
+      int polls;
+      longint target;
+
+      // an empty table, then one full set and keys that spill from it
+      final_drain();
+      set = 222;
+      for (int way = 0; way < ways; way++) begin
+        fresh_pair(set, source, destination);
+        hit_source.push_back(source);
+        hit_destination.push_back(destination);
+        send_pair(source, destination, 1, 0);
+      end
+      spill_keys(set, 12);
+      wait_export_idle();
+      read_spill_lost(drops, flag);
+      settle_spill_lost(drops, flag);
+
+      // the words that the queue and the stalled host side hold
+      stall_host();
+      taken = words_taken;
+      drop_allowed_mode = 1'b1;
+      push_spills(2 * 64 + 32);
+      release_host();
+      capacity = int'(words_taken - taken);
+      read_spill_lost(drops, flag);
+      if (drops == drops_at_rest || !flag) begin
+        fail($sformatf("spill_drop_count %0d and status bit 18 %0d after %0d spills into %0d words",
+                       drops, flag, 2 * 64 + 32, capacity));
+      end
+      settle_spill_lost(drops, flag);
+      clear_spill_lost(1'b1);
+      write_register(REG_CONTROL, 64'd0);
+
+      // exactly one spill lost, with no other event near it
+      for (int i = 0; i < 2; i++) begin
+        poll_spill_lost(drops, flag);
+        if (drops != drops_at_rest || flag) begin
+          fail($sformatf("spill_drop_count %0d and status bit 18 %0d before the loss", drops, flag));
+        end
+      end
+      base = drops_at_rest;
+      stall_host();
+      drop_allowed_mode = 1'b1;
+      push_spills(2 * capacity);
+      wait_queue_empty();
+      wait_cycles(4 * SPILL_LOSS_SLOTS);
+      fresh_pair(set, source, destination);
+      key = pair_key(source, destination);
+      send_pair(source, destination, 1, 0);
+      release_host();
+      polls = 0;
+      do begin
+        poll_spill_lost(drops, flag);
+        if (drops == base && flag) begin
+          fail("status bit 18 is set in a read before spill_drop_count moved");
+        end
+        polls++;
+      end while (drops == base && polls < 4);
+      if (drops != base + 1 || received_packets.exists(key)) begin
+        fail($sformatf("spill_drop_count went from %0d to %0d after one spill was sent into a full queue",
+                       base, drops));
+      end
+      if (!flag) begin
+        fail("status bit 18 is clear in the read that first shows spill_drop_count moved");
+      end
+      read_spill_lost(drops, flag);
+      settle_spill_lost(drops, flag);
+
+      // Traffic, writes of bit 2 to other registers, and a write to control with bit 2
+      // clear all leave the flag set.
+      for (int i = 0; i < 40; i++) begin
+        if (i % 2 == 0) begin
+          send_pair(hit_source[i % ways], hit_destination[i % ways], 1, 0);
+        end else begin
+          fresh_pair(-1, source, destination);
+          send_pair(source, destination, 1, 0);
+        end
+      end
+      write_register(REG_WRITE_HIGH, {random32(), random32()} | (64'd1 << CONTROL_CLEAR_LOST));
+      write_register(REG_STATUS, '1);
+      write_register(REG_SPILL_DROP_COUNT, '1);
+      write_register(REG_IDENTITY, '1);
+      write_register(8'h07, '1);
+      write_register(REG_CONTROL, 64'd0);
+      wait_export_idle();
+      read_spill_lost(drops, flag);
+      if (!flag) begin
+        fail("status bit 18 was cleared by traffic or by a write that does not set control bit 2");
+      end
+      clear_spill_lost(1'b0);
+
+      // clears a slot after, a slot before and on the edge of a loss
+      clear_against_loss(set, SPILL_LOSS_SLOTS + 1, 1'b0, hit_source, hit_destination);
+      clear_against_loss(set, SPILL_LOSS_SLOTS - 1, 1'b1, hit_source, hit_destination);
+      clear_against_loss(set, SPILL_LOSS_SLOTS, 1'b0, hit_source, hit_destination);
+
+      // the flag holds through a drain
+      target = markers + 1;
+      push_start_drain();
+      wait_markers(target, 100000, "drain with the lost spill flag set");
+      wait_drain_idle();
+      wait_export_idle();
+      read_spill_lost(drops, flag);
+      if (!flag) begin
+        fail("status bit 18 was cleared by a drain");
+      end
+      note($sformatf("lost spill flag: the stalled host side holds %0d words", capacity));
+    endtask
+
     static task automatic test_read_stall();
       logic [31:0] preset_key [$];
       int preset_set [$];
@@ -2042,6 +2310,7 @@ module reedling_tma_tb;
         push_random_read();
       end
       wait_export_idle();
+      lost_spill_flag();
       final_drain();
       check_counters(0, 0, 1'b1);
     endtask
@@ -2643,10 +2912,32 @@ module reedling_tma_tb;
       ready_mode = READY_ALWAYS;
     endtask
 
+    // spills lost before a core reset, which clears the flag and the count
+    static task automatic lose_spills();
+      longint drops;
+      logic flag;
+      fill_set(240);
+      spill_keys(240, 8);
+      wait_export_idle();
+      stall_host();
+      drop_allowed_mode = 1'b1;
+      push_spills(2 * 64 + 32);
+      release_host();
+      read_spill_lost(drops, flag);
+      if (drops == 0 || !flag) begin
+        fail($sformatf("spill_drop_count %0d and status bit 18 %0d after spills into a full queue", drops,
+                       flag));
+      end
+      settle_spill_lost(drops, flag);
+    endtask
+
     static task automatic test_reset_core();
       logic [127:0] word;
+      longint drops;
+      logic flag;
       start_up(99);
       make_pool(500, 1'b1);
+      lose_spills();
       for (int round = 0; round < 5; round++) begin
         write_register(REG_DRAIN_INTERVAL, 64'd2);
         push_start_drain();
@@ -2664,6 +2955,10 @@ module reedling_tma_tb;
         end
         while (desc_ready !== 1'b1) begin
           @(posedge clk);
+        end
+        read_spill_lost(drops, flag);
+        if (drops != 0 || flag) begin
+          fail($sformatf("spill_drop_count %0d and status bit 18 %0d after a core reset", drops, flag));
         end
         wait_cycles(200);
         stream_stop();
@@ -2896,7 +3191,7 @@ module reedling_tma_tb;
           check_counter(8'(index), 0, $sformatf("counter %02h after reset", index));
         end
         read_register(REG_STATUS, status);
-        if (status[0] || status[1] || status[16] || status[17]) begin
+        if (status[0] || status[1] || status[16] || status[17] || status[STATUS_SPILL_LOST]) begin
           fail($sformatf("status reads %06h after reset", status));
         end
         void'(push_read(SPACE_REGISTER, {8'd0, REG_CONTROL}, EXPECT_AUTO, '0, '0));

@@ -45,13 +45,26 @@ package tma_bench_pkg;
   localparam logic [7:0] REG_DISCARD_MARKER_COUNT = 8'h13;
   localparam logic [7:0] REG_BAD_PACKET_COUNT = 8'h14;
 
+  // identity, with metal revision 1 in bits 7:4 and WAYS to be added in bits 3:0
+  localparam logic [63:0] IDENTITY_VALUE = 64'h524D_5441_0000_0010;
+
   // limits and reset values
-  localparam logic [63:0] IDENTITY_VALUE = 64'h524D_5441_0000_0000;
   localparam logic [15:0] UNRESOLVED_ID = 16'hFFFF;
   localparam longint PACKET_COUNT_MAX = 64'h0FFF_FFFF;
   localparam longint BYTE_COUNT_MAX = 64'hFF_FFFF_FFFF;
   localparam int PRESCALE_RESET = 1099;
   localparam int CLEAR_TO_READY_CYCLES = 280;
+
+  // lost spill flag
+  localparam int STATUS_SPILL_LOST = 18;
+  localparam int CONTROL_CLEAR_LOST = 2;
+
+  // A descriptor that starts in a phase-B cycle enters trie level 0 in the next cycle,
+  // spends two cycles in each of the eight levels, is paired and hashed in two more, and
+  // meets the table at T1 19 cycles after its start. A spill that finds no room is lost
+  // at T4, 22 cycles after the start, which is when a register write eleven slots behind
+  // it starts, so that both land in csr on the same edge.
+  localparam int SPILL_LOSS_SLOTS = 11;
   localparam real RESET_MIN_NS = 10.0;
 
   // The reset synchronizer releases on the second edge after rst_n rises, the
