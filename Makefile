@@ -58,10 +58,11 @@ place-global: $(PLACE_STITCH_DB)
 place: $(PLACE_DB)
 
 # A stage reruns when the content of its inputs or settings changes. Its stamp file is
-# rewritten only then, so make compares against the last change and not the last save.
+# rewritten only then, so make compares against the last change and not the last save. The
+# speed grade counts as a setting of every stage, since it selects the constraints' period.
 define content_stamp
 	@mkdir -p $(@D) $(LOG_DIR)
-	@md5sum $(1) > $@.new && echo '$(2)' >> $@.new
+	@md5sum $(1) > $@.new && echo '$(2) $(SPEED_GRADE)' >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
