@@ -163,6 +163,7 @@ clean_flow:
 # bench and model
 include tb/bench.mk
 include model/model.mk
+include tests/mutants/mutants.mk
 include flow/backend.mk
 include flow/views.mk
 include checks/checks.mk

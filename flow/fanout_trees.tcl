@@ -156,9 +156,11 @@ proc build_fanout_tree {net name leaf_loads kept} {
   }
   set near_leaves [tree_level $near $leaf_loads ${name}_near]
   set leaves [tree_level $far $leaf_loads ${name}_leaf]
+  # Far leaves always hang from branches, so that the root's own net stays short. With five
+  # leaves on the root, run 63's way select read 59.8 ps at the leaves' inputs even from BUFx24.
   set branches {}
   set level [input_items $leaves]
-  if {[llength $leaves] + [llength $near_leaves] > $::tree_branches} {
+  if {[llength $leaves] > 1} {
     set branches [tree_level $level $::tree_branches ${name}_branch]
     set level [input_items $branches]
   }

@@ -1,0 +1,45 @@
+import argparse
+import pathlib
+import shutil
+import sys
+
+# Each mutant names a source, the text it changes, which occurrence of that text, and the
+# replacement. A mutant whose text is missing, or found fewer times, stops the run.
+MUTANTS = {
+    "revision_zero": ("rtl/csr.sv", "REGISTER_REVISION = 4'd1;", 1, "REGISTER_REVISION = 4'd0;"),
+    "drop_event_wrong": ("rtl/csr.sv", "spill_drop_seen = count_event[3];", 1, "spill_drop_seen = count_event[2];"),
+    "clear_never": ("rtl/csr.sv", "spill_lost_clear = control_load & register_write_data[2];", 1,
+                    "spill_lost_clear = control_load & 1'b0;"),
+    "clear_wrong_bit": ("rtl/csr.sv", "spill_lost_clear = control_load & register_write_data[2];", 1,
+                        "spill_lost_clear = control_load & register_write_data[1];"),
+    "reset_value": ("rtl/csr.sv", "spill_lost <= 1'b0;", 1, "spill_lost <= 1'b1;"),
+    "set_never": ("rtl/csr.sv", "spill_lost <= 1'b1;", 1, "spill_lost <= 1'b0;"),
+    "clear_kept": ("rtl/csr.sv", "spill_lost <= 1'b0;", 2, "spill_lost <= 1'b1;"),
+    "clear_first": ("rtl/csr.sv", "if (spill_drop_seen) begin", 1, "if (spill_drop_seen & ~spill_lost_clear) begin"),
+    "read_bit_wrong": ("rtl/csr.sv", "register_read_data[18] = spill_lost;", 1, "register_read_data[19] = spill_lost;"),
+}
+
+parser = argparse.ArgumentParser()
+parser.add_argument("name", choices=sorted(MUTANTS) + ["list"])
+parser.add_argument("--out")
+arguments = parser.parse_args()
+
+if arguments.name == "list":
+    print(" ".join(sorted(MUTANTS)))
+    sys.exit(0)
+
+source, text, occurrence, replacement = MUTANTS[arguments.name]
+out = pathlib.Path(arguments.out)
+shutil.rmtree(out, ignore_errors=True)
+shutil.copytree("rtl", out / "rtl")
+
+path = out / source
+content = path.read_text()
+position = -1
+for _ in range(occurrence):
+    position = content.find(text, position + 1)
+    if position < 0:
+        sys.exit(f"mutant {arguments.name}: occurrence {occurrence} of '{text}' is not in {source}")
+path.write_text(content[:position] + replacement + content[position + len(text):])
+line = content.count("\n", 0, position) + 1
+print(f"mutant {arguments.name}: {source}:{line}: '{text}' becomes '{replacement}'")
