@@ -7,13 +7,16 @@ budgets. A second reading of the plan added cases 18 to 20, the reading of the
 macro clock gates added cases 21 to 26, the reading of the layout plan for
 Release 1.2 added cases 27 to 31, the reading of the gate merge added case
 32 and the export write side's part of its fix, and the reading of the plan for
-Release 1.3, a metal-only register change, added cases E1 to E5. Each row gives
+Release 1.3, a metal-only register change, added cases E1 to E5, and the
+reading of the plan for Release 2.0, a new base with a fast grade, added cases
+G1 to G5. Each row gives
 the failing case, its severity, the fix now in the specification or, for cases
 27 to 31, in the layout plan, and the bench run or flow run that covers it.
 Bench runs are named by their plusargs. Where a row names the release run, it
 is run 50, the clean run from which Release 1.2 was made, whose database the
 release run 53 signed off. Rows E1 to E5 name run 61, the clean run from
-which Release 1.3 is made.
+which Release 1.3 is made. Rows G1 to G5 name the checks that cover them, and
+each says which of those checks has run so far.
 
 .. list-table::
    :header-rows: 1
@@ -398,6 +401,66 @@ which Release 1.3 is made.
        before the patch file is written.
      - Scan shift simulation on the patched netlist, and signoff's hold in
        ``shift`` at FF (run 61).
+   * - G1
+     - The fast grade caps every ``set_max_delay`` at 0.83 ns, and signoff reads
+       the longest one in each mode. Changing only the crossing bound leaves
+       three bounds of 900 ps in ``shift`` and the reset assertion bound of
+       900 ps in ``func``, so the fast configuration fails its constraint
+       check in both modes.
+     - serious
+     - Every ``set_max_delay`` is 830 ps in both grades and every mode, the
+       reset assertion bound included.
+     - Signoff's ``sdc`` check in ``reedling_tma-fast``, func and shift, in the
+       early run of every CI run and in the clean run.
+   * - G2
+     - The port hold pass, which returns, makes the ingress entries capture
+       earlier. Run 54 read setup +18.7 ps at 909 ps there, about -55 ps at
+       833 ps, and no class of the timing plan covered it. The entries' capture
+       clock cannot move later, since they are port registers and hold the
+       worst hold path.
+     - serious
+     - The class joins the timing plan. The entries' D path is shortened and
+       the port hold pass restores hold.
+     - Signoff's setup at SS in ``reedling_tma-fast`` and hold at FF in both
+       configurations, with the five worst paths of each class in the timing
+       study (``make timing-study``). Not yet run on a Release 2.0 layout.
+   * - G3
+     - Synthesis and signoff's bench runs read one period from
+       ``design.json``, and signoff's power check fails when the workload's
+       clock is more than 1% from the mode's period. One common workload
+       fails in one of the two configurations.
+     - serious
+     - ``design.json`` keeps 0.909 ns, the flow reads the fast period from its
+       own setting, and each configuration names its own workload at its own
+       period, so ``[power]`` and the modes leave the common file.
+     - Signoff's power check in both configurations of the clean run. The fast
+       configuration's workload ran at 0.833 ns in a trial on run 61's
+       database, where signoff's probe read ``clk`` at 0.833 ns, and the run
+       failed there only on Release 1.2's identity value.
+   * - G4
+     - The lock holds the fast limits and Release 1.3's bench from the start,
+       so main's lock check fails. The bench alone fails on Release 1.2's RTL,
+       and folding the change in while the source patch stays breaks ``make
+       ci``, since the patch no longer applies.
+     - serious
+     - One landing copies the locked files, folds the change into RTL, model
+       and bench, adds the fast configuration, and takes Release 1.3's patch
+       files, configuration and steps out of ``make ci``, ``make signoff``
+       and ``make views``.
+     - CI on that landing: lock, design, bench, coverage and mutants on main,
+       with ``make mutants-changed`` catching all nine mutants of the changed
+       lines.
+   * - G5
+     - The flow gave all three flavours to synthesis at the design period. A
+       design pushed to 800 ps has come out near 16% SLVT, while quarter-load
+       power, at 37.1% of full load, reaches the 38% bar with about 0.16 mW
+       more leakage, about 2,100 SLVT cells.
+     - serious
+     - Synthesis maps RVT and LVT only. SLVT comes from repair and the timing
+       ECO on named paths, within about 8% of cells, and each trial reads the
+       share with the three workloads' power.
+     - ``make check-slvt`` and ``make check-power`` on each trial and on the
+       clean run. Not yet run on a Release 2.0 layout.
 
 The reading of the layout plan also asked, as minor points, that spare groups
 stand only where the rows can hold them, that the macro clock window be held at

@@ -10,6 +10,13 @@ inside its outline. What the ports carry is specified in
 the Reedling-TMA interface, and how the block is built in the Reedling-TMA
 specification.
 
+These notes give Release 1.3, the last release, which runs at 1.1 GHz.
+Release 2.0 keeps its ports, pin map, outline, keep-out and function and adds
+a fast grade at 1.2 GHz on a new layout, and its figures take the place of
+these when it is signed off. Software on a fast-grade part writes 1199 to
+``time_prescale`` for a 1 us timestamp tick, in place of the reset value of
+1099.
+
 Positions are in um from the die's lower-left corner, in the block's own
 orientation. Unless a table or row names another source, pin, floorplan, scan
 and clock figures are those of the release run, run 50 for Release 1.2, whose
@@ -656,117 +663,10 @@ The following were not run or not checked.
 Release 1.3, a metal-only change
 --------------------------------
 
-Release 1.3 changes two registers in the metal layers alone, on Release 1.2's
-base: every cell, its master and its place, the taps, the fill and the supply
-straps on M8 and M9 stay as they are. The ports, the pin map, the outline, the
-keep-out and the clock latency of the tables above do not change.
-
-.. list-table:: Register change of Release 1.3
-   :header-rows: 1
-   :widths: 25 75
-
-   * - Register
-     - Change
-   * - ``identity`` (0x00)
-     - Bits 7:4 carry the metal revision, 1 from Release 1.3 and 0 in Releases
-       1.0 to 1.2. With ``WAYS`` at 4 the register reads
-       0x524D_5441_0000_0014, so software tells the releases apart.
-   * - ``status`` (0x06)
-     - Bit 18, ``spill_lost``, is set when a spill record is lost and holds
-       until cleared. ``rst_n`` clears it.
-   * - ``control`` (0x01)
-     - A write of 1 to bit 2 clears ``spill_lost``. Bit 2 reads 0. The write
-       also loads ``root_bank`` from bit 0, so it must carry the current root
-       bank.
-
-The new register is a spare flop on chain 0, between ``root_bank`` and
-``drain_start``. Chain 0 then holds 366 flops, so in Release 1.3 it returns
-its pattern unchanged where Release 1.2's returned it inverted, the chains hold
-5,764 flops, and a load of the longest chain takes 366 cycles, 3.66 us. Test
-patterns made for Release 1.2 must be made again for chain 0. The chain
-listing of Release 1.3 is the one that the patch stage writes.
-
-The Reedling-TMA interface gives the registers in full. The patch rewires 17
-spare cells of groups 03, 16 and 17 and routes 34 nets. Compared layer by layer
-with Release 1.2's GDS, Release 1.3's changes 13 masks and keeps every other
-(``make eco-masks``, run 61).
-
-.. list-table:: Masks changed by Release 1.3
-   :header-rows: 1
-   :widths: 20 20 20 20 20
-
-   * - Layer
-     - Shapes, Release 1.2
-     - Shapes, Release 1.3
-     - Differing shapes
-     - Differing area (um2)
-   * - M1
-     - 1,646,756
-     - 1,646,769
-     - 34
-     - 0.0063
-   * - V1
-     - 2,478,734
-     - 2,478,747
-     - 129
-     - 0.0418
-   * - M2
-     - 491,139
-     - 491,507
-     - 341
-     - 3.5895
-   * - V2
-     - 236,470
-     - 236,714
-     - 626
-     - 0.2028
-   * - M3
-     - 413,113
-     - 413,755
-     - 434
-     - 5.7840
-   * - V3
-     - 79,104
-     - 79,280
-     - 322
-     - 0.1391
-   * - M4
-     - 132,987
-     - 133,403
-     - 211
-     - 5.4407
-   * - V4
-     - 61,515
-     - 61,603
-     - 112
-     - 0.0645
-   * - M5
-     - 52,232
-     - 52,522
-     - 107
-     - 3.1727
-   * - V5
-     - 9,851
-     - 9,944
-     - 103
-     - 0.0791
-   * - M6
-     - 11,604
-     - 11,754
-     - 52
-     - 9.6419
-   * - V6
-     - 9,283
-     - 9,289
-     - 6
-     - 0.0061
-   * - M7
-     - 3,326
-     - 3,335
-     - 3
-     - 0.7814
-
-V0, V7, M8, V8 and M9 and every layer below M1 are unchanged. The M1 and V1
-changes are the new vias onto the rewired cells' pins. The figures are those
-of run 61, the clean run from which Release 1.3 is made. The hand-off views in
-``build/handoff`` are written from the patched database.
+Release 1.3 changes ``identity`` and ``status`` and adds a ``control`` bit in
+the metal layers alone, on Release 1.2's base. The ports, the pin map, the
+outline, the keep-out and the clock latency of the tables above do not change.
+Chain 0 holds 366 flops in Release 1.3, one more than in Release 1.2, so its
+test patterns must be made again. The Reedling-TMA releases give the register
+change and the masks that it cuts again ("Registers and masks"), and the
+Reedling-TMA interface gives the registers in full.

@@ -21,7 +21,8 @@ Ports
    * - ``clk``
      - in
      - 
-     - Core clock, 1.1 GHz (909 ps).
+     - Core clock, 1.1 GHz (909 ps) in the standard grade and 1.2 GHz
+       (833 ps) in the fast grade.
    * - ``rst_n``
      - in
      - async
@@ -427,10 +428,9 @@ are 32 bits, count up from zero, and wrap.
    * - 0x00
      - ``identity``
      - RO
-     - 0x524D_5441_0000_0000 with the metal revision in bits 7:4 and
-       ``WAYS`` in bits 3:0. The metal revision is 1 from Release 1.3 and 0
-       in Releases 1.0 to 1.2, so with ``WAYS`` at 4 the register reads
-       0x524D_5441_0000_0014.
+     - 0x524D_5441_0000_0000 with the register revision in bits 7:4 and
+       ``WAYS`` in bits 3:0. With ``WAYS`` at 4 the register reads
+       0x524D_5441_0000_0014 in both speed grades.
    * - 0x01
      - ``control``
      - RW
@@ -445,7 +445,8 @@ are 32 bits, count up from zero, and wrap.
      - ``time_prescale``
      - RW
      - Bits 15:0. ``timestamp`` grows by one every ``time_prescale + 1``
-       core cycles. 1099 after reset, which makes a tick 1 us.
+       core cycles. 1099 after reset, which makes a tick 1 us in the
+       standard grade. Software on a fast-grade part writes 1199.
    * - 0x04
      - ``timestamp``
      - RO
@@ -515,6 +516,13 @@ are 32 bits, count up from zero, and wrap.
 
 A write to a read-only or unlisted index has no effect and is not counted. A
 read of an unlisted index returns zero with status 0.
+
+The register revision counts changes to the register map. It is 0 in
+Releases 1.0 to 1.2 and 1 from Release 1.3, which added ``spill_lost``, and it
+grows by one at each later change to the map, whether that change is made in
+the metal layers or on a new base. Release 2.0 keeps Release 1.3's map, so it
+reads 1. Software tells the maps apart by this field and the grades by the
+part's marking, since one layout serves both grades.
 
 ``spill_lost`` (``status`` bit 18) is set when a spill record is lost, that
 is, whenever ``spill_drop_count`` counts. It stays set until a write of 1 to

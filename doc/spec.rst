@@ -5,8 +5,9 @@ Reedling-TMA is the traffic-matrix aggregator of a core router. One instance
 serves one forwarding pipeline. It looks up the source and destination address
 of each descriptor in one compressed trie, counts the pair of aggregate IDs in a
 set-associative table, and exports the counts on a host-clock stream. The block
-is flat, in ASAP7, with the core clock ``clk`` at 1.1 GHz and the host clock
-``host_clk`` at 400 MHz on the export read side. What the ports and registers
+is flat, in ASAP7, with the core clock ``clk`` at 1.1 GHz in the standard
+grade and 1.2 GHz in the fast grade, and the host clock ``host_clk`` at
+400 MHz on the export read side. What the ports and registers
 show is specified in the interface document (Reedling-TMA interface). This
 document fixes how the block is built: units, pipeline timing, memories,
 clocking, resets and floorplan.
@@ -362,21 +363,31 @@ Events and register writes reach the registers through one cycle of flops.
 register write, so the gate is open at that edge, and each counter's leaf gate
 opens on its own ``count_event`` bit.
 
-From Release 1.3, ``spill_lost`` is a register on the cluster gate's clock
-(``cluster_clk``). It is set from ``count_event[3]``, cleared from
-``control_load`` with ``register_write_data[2]``, and reset by ``reset``, and
-the set takes precedence over the clear. The bit therefore changes at the same
-edge as ``spill_drop_count``. The other forms fail. Set from
-``spill_drop_event`` on ``cluster_clk``, the bit would never store an isolated
-loss, because the cluster enable rises from that event a cycle later and the
-gate is closed at the edge that samples it. On the ungated clock, set from
-``spill_drop_event``, the bit would move a cycle before the counter. The
-metal-only patch clocks its flop from the same gate ("Metal-only change"),
-since a bit on the cluster clock in the RTL and on an ungated leaf in the
-layout fails the equivalence check.
+``spill_lost`` is a register on the cluster gate's clock (``cluster_clk``).
+It is set from ``count_event[3]``, cleared from ``control_load`` with
+``register_write_data[2]``, and reset by ``reset``, and the set takes
+precedence over the clear. The bit therefore changes at the same edge as
+``spill_drop_count``. The other forms fail. Set from ``spill_drop_event`` on
+``cluster_clk``, the bit would never store an isolated loss, because the
+cluster enable rises from that event a cycle later and the gate is closed at
+the edge that samples it. On the ungated clock, set from
+``spill_drop_event``, the bit would move a cycle before the counter. The bit
+reaches the read data through the register read multiplexer, as every other
+``status`` bit does.
 
-The read data of ``identity`` carries the metal revision, 1 from Release 1.3,
-in bits 7:4 and ``WAYS`` in bits 3:0.
+The read data of ``identity`` carries the register revision
+(``REGISTER_REVISION``) in bits 7:4 and ``WAYS`` in bits 3:0. The revision
+counts changes to the register map, and the interface document gives its
+values.
+
+Signoff's mutant check caught 29 of 30 mutants, and 18 of 20 in control logic,
+in the CI run at commit 50ff9d2. Two survivors are equivalent under this
+specification, as "Hash" says: ``agg_hash``'s ``config_token`` stuck at 1,
+and the reset term of the hash's first-token gate. The third, bit 26 of a
+``csr`` counter, is a real fault that the bench cannot reach, since no
+register presets a counter and the bit needs about 67 million spills. The
+register lines that Release 2.0 changed have nine hand-drawn mutants of their
+own (``make mutants-changed``), since the check draws at random.
 
 Wrappers and memory models
 --------------------------
@@ -629,6 +640,56 @@ once. Every other register uses its domain's synchronized reset synchronously.
 Trie SRAM contents are not reset. The minimum reset length of 10 ns is four host
 cycles: it lets the far side's two-flop synchronizer catch the near side's
 stretched reset at either clock.
+
+Speed grades
+------------
+
+One layout is signed off in two speed grades. A part is sold as one grade or
+the other, so the netlist, the layout and the function are the same in both,
+and each grade has its own constraints and sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Standard grade
+     - Fast grade
+   * - Sign-off configuration
+     - ``reedling_tma``
+     - ``reedling_tma-fast``
+   * - ``clk`` period
+     - 909 ps
+     - 833 ps
+   * - Setup uncertainty on ``clk``
+     - 27.3 ps
+     - 25 ps
+   * - Bound of every ``set_max_delay``, in every mode
+     - 830 ps
+     - 830 ps
+   * - Macro power for IR drop, 256x128 and 64x64
+     - 2.0 and 0.8 mW
+     - 2.19 and 0.88 mW
+   * - Power workload
+     - ``test=full`` at 0.909 ns
+     - ``test=full`` at 0.833 ns
+   * - ``time_prescale`` for a 1 us tick
+     - 1099, the reset value
+     - 1199
+
+Both grades share the rest: 8 ps of hold uncertainty, ``host_clk`` at
+2.5 ns, both clocks at 10 ns in shift, the cells, layers, outline and IR drop
+limit, and the port delays. The port delays stay in picoseconds, since they are
+the neighbours' clock-to-output and wire, which do not shrink with the period.
+
+The constraints select the core period and its setup uncertainty by the
+variable ``SPEED_GRADE``, which each configuration's ``func`` mode sets and
+which the flow sets to ``fast``. The layout is therefore built at 833 ps from
+synthesis on, and the standard grade has about 76 ps more on every core path.
+``design.json`` keeps 0.909 ns, which signoff gives to every bench run. The
+standard grade's setup uncertainty is written out, since 3% of 909 ps rounds
+to 27.27 ps, under the specification's 27.3 ps. The power bars stand at the
+standard grade's clock, and the fast grade's figures are given beside them.
 
 Floorplan and clocks
 --------------------
@@ -1195,205 +1256,17 @@ logic.
 Metal-only change
 -----------------
 
-Release 1.3 adds ``spill_lost`` and the metal revision ("Registers") to Release
-1.2 in the metal layers alone, with the spare cells. Release 1.2's base layers
-are taken as made: every cell with its master and its place, the taps, the
-fill, and the supply straps on M8 and M9. The limits and every margin of
-Release 1.2 stay.
-
-Patch
-~~~~~
-
-A scripted stage reads Release 1.2's final database and applies a committed
-cell patch file. The file names each spare cell used, the new net of each of
-its pins, and each net that is cut or rejoined. No cell is added, removed,
-moved or resized. A used input leaves its group's tie net, and each used cell
-loses its ``dont_touch`` mark before it is rewired. The stage fails on a cell,
-pin or net that the file names and the database lacks.
-
-Every net that the patch does not touch keeps its wiring exactly, clock nets
-included. The routed DEF's other nets are held as special wiring while the
-patch's nets are routed, and their wiring is then spliced back. The stage
-compares every other net's wiring with Release 1.2's and fails on any
-difference, and it reads the macro clock leads and the hold at FF before
-sign-off. A full reroute is ruled out because reroutes have moved macro clock
-leads by up to 21 ps and one shift link's hold from +10.0 to -1.9 ps, while
-Release 1.2 has +5.2 ps of hold and way 0's lead of 20.0 ps at FF, and a
-metal-only change can add no buffer and change no flavour to recover such a
-move. Redrawing only the changed nets of a routed database stopped the
-detailed router twice before, in run 38 on DRT-1231 at a pin of a net that had
-not been touched, and in run 45 with 1,095,189 violations after its first
-iteration.
-
-Spare cells used
-~~~~~~~~~~~~~~~~
-
-The groups are chosen by the slack of the paths that they join, read on Release
-1.2's extracted layout. The read data of ``status`` bit 18 and ``identity`` bit
-4 joins the ingress read path, whose worst setup slack there is +20.3 ps. The
-two bits land in the token register's payload flops
-``trie_sram_write_data[1042]`` and ``trie_sram_write_data[1028]``, whose data
-inputs hold 58.6 ps and 37.8 ps of setup slack at SS. A gate inserted in front
-of either data input took more than that, since the nearest spare groups lie 15
-to 25 um away. An AO22 at the bit 4 point with the most slack left -36.0 ps
-(run 56a), and one at the best bit 18 point -19.6 ps (run 56b). Each payload
-flop is a scan flop whose own multiplexer sits behind its data input, so the
-patch drives the flop's scan enable high when the bit must read 1 and its scan
-input high outside shift. The data path is left as it was, and the new term
-meets the flop at its scan enable.
-
-.. list-table:: Spare cells of Release 1.3
-   :header-rows: 1
-   :widths: 40 40 20
-
-   * - Function
-     - Spare cells
-     - Group
-   * - ``spill_lost`` register
-     - ``spare_03_flop``
-     - 03
-   * - Next state, set over clear
-     - ``spare_03_nor2``, ``spare_03_inv1``, ``spare_03_nand2``,
-       ``spare_03_aoi21``, ``spare_03_inv0``
-     - 03
-   * - Scan multiplexer
-     - ``spare_03_mux2``
-     - 03
-   * - Inverted ``scan_en``, shared by the three scan inputs
-     - ``spare_16_inv1``
-     - 16
-   * - Read data of ``identity`` bit 4
-     - ``spare_16_nand2``, ``spare_16_nor2``, ``spare_16_aoi21``,
-       ``spare_16_inv0``, ``spare_16_mux2``
-     - 16
-   * - Read data of ``status`` bit 18
-     - ``spare_17_nor2``, ``spare_17_aoi21``, ``spare_17_inv0``,
-       ``spare_17_mux2``
-     - 17
-
-Group 03 lies in the first trie channel's middle row and groups 16 and 17 in
-the middle band, all three at y 93.15 um. The patch leaves the other 22 groups
-untouched, and their tie cells, buffers and flops in all three.
-
-The next state is ``~reset & (count_event[3] | spill_lost &
-~(control_load & register_write_data[2]))``, built from the inverted outputs
-that the netlist already has for ``control_load``, ``count_event[3]`` and
-``register_write_data[2]``. For ``identity`` bit 4 a NOR of "no register read"
-and "index not 0x00" gives the identity read, the AOI21 and inverter OR it
-with ``scan_en`` into the flop's scan enable, and the AO22 ORs the flop's scan
-input with the inverted ``scan_en``. The "index not 0x00" term comes from
-the group's NAND2, which repeats the netlist's own NAND2x1 for it from the
-same two inputs. That NAND2x1 already drives 42 um of wire to eight loads, and
-one more load there took its slew at SS from 268.2 to 315.1 ps against the
-limit of 320 ps (run 58). One of the two inputs, ``_13304_``, lies on the
-ingress read path, and the NAND2's load on it takes that path's setup slack at
-SS from +19.6 to +13.0 ps (run 59). ``status`` bit 18 does the same with
-"index not 0x06" and ``spill_lost``. In shift both flops see ``scan_en`` high
-and their own scan input, and with ``scan_en`` low they take 1 exactly when
-the bit reads 1 and their data input otherwise.
-
-Clock and scan link
-~~~~~~~~~~~~~~~~~~~
-
-The new register is a spare ``DFFHQNx1_ASAP7_75t_R``. Its clock pin leaves the
-tie net for ``clknet_1_1__leaf_u_csr.cluster_clk``, the csr cluster gate's
-leaf that clocks ``root_bank``, which is the clock that the RTL gives the bit,
-so the flop counts as gated and the clock tree gains this one sink. The leaf's
-wire grows from 0.13 um to 33.3 um (run 59).
-
-Full scan stays. A spare ``AO22x1_ASAP7_75t_R`` forms the flop's scan
-multiplexer, with a spare inverter on ``scan_en``. One AND pair takes the
-inverted next state and the inverted ``scan_en``, and the other takes the scan
-input and ``scan_en``. The flop joins chain 0 between ``root_bank`` and
-``drain_start``, two flops of the csr cluster gate's group, so neither new
-link crosses to another branch or to the host chain. A link from the host
-chain in the east gap would miss hold by tens of picoseconds in shift, since
-``host_clk`` arrives there at 129.0 ps at FF against 192.6 ps for ``clk``. A
-link into another gate's group carries the same risk, with only a spare
-``BUFx2`` to delay it. ``make eco-link-timing`` times both links at FF from
-their placed positions before the patch is routed, and again on the routed
-patch.
-
-.. list-table:: Scan link of ``spill_lost``
-   :header-rows: 1
-   :widths: 40 60
-
-   * - Item
-     - Figure
-   * - Chain
-     - 0, between ``root_bank`` and ``drain_start``
-   * - Hold slack of the link in, ``root_bank`` to the new flop, at FF
-     - +46.1 ps placed, +56.1 ps routed (run 61)
-   * - Hold slack of the link out, the new flop to ``drain_start``, at FF
-     - +64.4 ps placed, +66.4 ps routed (run 61)
-
-The ``DFFHQNx1`` gives only QN, as the chain's ``SDFHx1`` flops do. The flop
-stores the inverse of its D, so the next-state logic gives it the inverted next
-state and its QN is ``spill_lost`` itself. The QN of the flop ahead reaches the
-new flop's D through the AO22, which does not invert, and the new flop's QN
-drives the next flop's scan input, so the chain still inverts at every stage.
-The patch stage writes the chain listing that the scan checks read. It keeps
-the chain marked as inverting and lists the new flop in its place, so chain 0
-holds 366 flops and, with an even count of inverting stages, returns its
-pattern unchanged.
-
-Routing the patch
-~~~~~~~~~~~~~~~~~
-
-The patch's 34 nets are the 17 new ones, 14 existing nets that gain or lose a
-pin, and the tie nets of the three groups. They are routed on M2 to M7 in a
-scratch session read from the DEF, where every other net is held as special
-wiring. Two things are added there that the held wiring would otherwise lose.
-The clock trunks, whose double spacing does not survive as special wiring, are
-kept two tracks clear on M4 to M7 by obstructions. A first route beside the
-``clk`` root branch made every ``clk`` arrival up to 1.6 ps later at FF and
-took the ports' hold below +5 ps. And the router holds a new wire to parallel
-spacing from special wiring but not to the corner-to-corner rule of M2 and M3,
-20 nm against 18 nm of spacing, which the first route broke in seven places on
-M3. The stage finds such corners of held shapes, closes each by an obstruction
-of the rule's size and routes again in a fresh session, up to four rounds.
-Source and sign-off
-~~~~~~~~~~~~~~~~~~~
-
-The frozen design's RTL, bench, model, constraints and flow scripts stay as
-Release 1.2's, so that ``make`` rebuilds its layout and the patch stage starts
-from it. The timing ECO's port hold pass, a flow change made after
-Release 1.2, changes the flavour of base cells, so it waits for the next
-all-layer release. The RTL and bench change of Release 1.3 is a patch in
-``eco/``, which ``make`` applies to a copy. The bench already has twelve runs,
-the most that signoff's design check allows, and may not reach inside the
-design, so the new checks sit inside the existing runs. The surviving mutant of
-bit 26 of a ``csr`` counter stays listed, since no short test reaches it and
-the bench may not preset a counter.
-
-The change has its own sign-off configuration, ``reedling_tma-eco``, with the
-same limits. Its design file points at the patched copy, and its synthesized
-netlist is the patched RTL's, so ``equiv`` proves the patched layout's netlist
-against the changed design and ``rtl`` against its Verilog. Its ``[frozen]``
-table starts from Release 1.2's final database. It keeps ``base_layers``,
-``ports``, ``pins``, ``pin_order``, ``outline`` and ``clock_tree``, with the
-new flop as the clock tree's one exception, and holds the layers M8, V8 and M9,
-and V7, which carries only supply vias. Its goals allow no cell added,
-removed, moved or resized. Every mode and corner is signed off again.
-``make signoff`` rebuilds Release 1.2's database from a clean checkout, applies
-the change and signs off both configurations.
-
-The figures are run 61's, on the flow's extraction of the patched layout.
-
-.. list-table:: Release 1.3 layout figures
-   :header-rows: 1
-   :widths: 50 50
-
-   * - Item
-     - Figure
-   * - Worst setup slack of the new paths at SS
-     - +72.1 ps, into the D input of ``spill_lost``
-   * - Worst hold slack of the new paths at FF
-     - +56.1 ps, the scan link into ``spill_lost``
-   * - Nets rerouted
-     - 34, the 17 new nets, 14 existing ones and three tie nets
-   * - Macro clock leads at SS and FF after the patch
-     - 20.0 to 38.6 ps, as in Release 1.2
-   * - Masks changed, from a layer-by-layer comparison of the GDS of Releases
-       1.2 and 1.3
-     - 13 of 45 layers: M1 to M7 and V1 to V6. V0, V7, M8, V8, M9 and every base layer are unchanged (``make eco-masks``)
+A fix found after a release's base layers are made can be wired in the metal
+layers alone, with the spare cells. The flow keeps a patch stage for it, which
+no change on Release 2.0's base uses yet. The stage reads the release's final
+database, applies a cell patch file named by ``ECO_PATCH``, routes the touched
+nets with every other net held, splices their wiring back and compares every
+other net's wiring with the base (``make eco-layout``, ``make eco-finish`` and
+``make eco-gds``). The RTL change comes as a source patch named by
+``ECO_SOURCE_PATCH``, which ``make eco-source`` applies to a copy, and the
+patched design has a sign-off configuration of its own, named by
+``ECO_SIGNOFF_CONFIG``, whose ``[frozen]`` table starts from the base's final
+database. Each of these targets stops and names the setting that is missing
+while none is given. Release 1.3 was made this way on Release 1.2's base, and
+the Reedling-TMA releases document gives its design ("Release 1.3, a
+metal-only change").
