@@ -203,7 +203,6 @@ module agg_table
   logic [127:0]    write_data;
   logic [7:0]      write_set;
   logic [127:0]    way_data [WAYS];
-  logic [127:0]    candidate [WAYS];
   logic [WAYS-1:0] way_read;
 
   for (genvar w = 0; w < WAYS; w++) begin : way
@@ -215,7 +214,9 @@ module agg_table
     assign way_read[w] = request_lookup | (request_table_read & request_way[w]);
     assign enable = way_read[w] | t4_write[w] | walker_read[w] | walker_clear[w];
     assign write = t4_write[w] | walker_clear[w];
-    assign data = write_data & {128{~walker_clear[w]}};
+    // The write data passes only for T4's writes, so a clear writes zeros
+    // without waiting on the walker's grant, which comes late in phase B.
+    assign data = write_data & {128{t4_write[w] & ~clear_busy}};
 
     always_comb begin
       if (request_in.valid) begin
@@ -259,10 +260,12 @@ module agg_table
       .read_data (way_data[w])
     );
 
-    assign candidate[w] = t2_bypass[w] ? write_data : way_data[w];
   end
 
   // T2: compare on the ways' outputs
+  // The bypassed write data is compared once beside the ways, and each way
+  // picks its own result or the bypass's. The bypass select then meets three
+  // signals of each way in place of its 128 read bits.
   logic [WAYS-1:0] hit;
   logic [WAYS-1:0] first_hit;
   logic [WAYS-1:0] free;
@@ -270,15 +273,22 @@ module agg_table
   logic [WAYS-1:0] select;
   logic            any_hit;
   logic            any_free;
+  logic            bypass_valid;
+  logic            bypass_old;
+  logic            bypass_match;
+
+  assign bypass_valid = write_data[127];
+  assign bypass_old = write_data[126] ^ epoch;
+  assign bypass_match = write_data[123:92] == request_key;
 
   for (genvar w = 0; w < WAYS; w++) begin : compare
     logic entry_valid;
     logic entry_old;
     logic key_match;
 
-    assign entry_valid = candidate[w][127];
-    assign entry_old = candidate[w][126] ^ epoch;
-    assign key_match = candidate[w][123:92] == request_key;
+    assign entry_valid = t2_bypass[w] ? bypass_valid : way_data[w][127];
+    assign entry_old = t2_bypass[w] ? bypass_old : way_data[w][126] ^ epoch;
+    assign key_match = t2_bypass[w] ? bypass_match : way_data[w][123:92] == request_key;
     assign hit[w] = t2_lookup & entry_valid & key_match & (~entry_old | t2_old_live);
     assign free[w] = t2_lookup & (~entry_valid | (entry_old & t2_old_free));
 
@@ -328,9 +338,9 @@ module agg_table
   assign select = first_hit | t2_read_way;
 
   always_comb begin
-    selected = {128{t2_payload}} & request_data;
+    selected = ({128{t2_payload}} & request_data) | ({128{|(select & t2_bypass)}} & write_data);
     for (int w = 0; w < WAYS; w++) begin
-      selected = selected | ({128{select[w]}} & candidate[w]);
+      selected = selected | ({128{select[w] & ~t2_bypass[w]}} & way_data[w]);
     end
   end
 

@@ -58,6 +58,8 @@ module agg_walker
   } walk_state_e;
 
   walk_state_e         state;
+  walk_state_e         state_access;
+  walk_state_e         state_word;
   logic [WAY_BITS-1:0] way;
   logic                settling;
   logic                keep_entry;
@@ -86,18 +88,18 @@ module agg_walker
   end
 
   assign last_way = way == LAST_WAY;
-  assign way_wanted = phase_b & ((state == WALK_READ & ~settling) | (state == WALK_CLEAR & ~keep_entry));
+  assign way_wanted = phase_b & ((state_access == WALK_READ & ~settling) | (state_access == WALK_CLEAR & ~keep_entry));
   assign way_blocked = way_wanted & |(table_write & way_select);
   assign way_granted = way_wanted & ~way_blocked;
 
-  assign way_read = {WAYS{way_granted & (state == WALK_READ)}} & way_select;
-  assign way_clear = {WAYS{clear_busy}} | ({WAYS{way_granted & (state == WALK_CLEAR)}} & way_select);
+  assign way_read = {WAYS{way_granted & (state_access == WALK_READ)}} & way_select;
+  assign way_clear = {WAYS{clear_busy}} | ({WAYS{way_granted & (state_access == WALK_CLEAR)}} & way_select);
   assign starved_way = {WAYS{starve_count[3]}} & way_select;
 
   // Every way read and clear of the walk falls in a visit, which is decoded
   // from flops alone for the ways' macro gates. A visit also covers the
   // settling cycle, a kept entry and a way blocked by T4.
-  assign way_visit = {WAYS{phase_b & ((state == WALK_READ) | (state == WALK_CLEAR))}} & way_select;
+  assign way_visit = {WAYS{phase_b & ((state_access == WALK_READ) | (state_access == WALK_CLEAR))}} & way_select;
 
   // entry read in the previous cycle
   logic [127:0] entry;
@@ -133,6 +135,89 @@ module agg_walker
   assign overrun_event = start_seen & running;
 
   // walker sequence
+  // The next state is formed once and loaded into the state register and two
+  // copies. The copies serve the way access and the drain word's select, so
+  // that neither waits on the state's full fanout.
+  walk_state_e         state_next;
+  logic [WAY_BITS-1:0] way_next;
+  logic                settling_next;
+  logic                keep_entry_next;
+  logic                epoch_next;
+  logic [23:0]         record_count_next;
+
+  always_comb begin
+    state_next = state;
+    way_next = way;
+    settling_next = settling;
+    keep_entry_next = keep_entry;
+    epoch_next = epoch;
+    record_count_next = record_count;
+
+    if (config_overwrite && (state == WALK_OFFER || state == WALK_CLEAR)) begin
+      keep_entry_next = 1'b1;
+    end
+    case (state)
+      WALK_IDLE: begin
+        if (start_apply) begin
+          state_next = WALK_READ;
+          epoch_next = ~epoch;
+          settling_next = 1'b1;
+          record_count_next = '0;
+        end
+      end
+      WALK_READ: begin
+        if (phase_b && settling) begin
+          settling_next = 1'b0;
+        end
+        if (way_granted) begin
+          state_next = WALK_CHECK;
+        end
+      end
+      WALK_CHECK: begin
+        if (entry_old) begin
+          state_next = WALK_OFFER;
+        end else if (last_way) begin
+          state_next = WALK_NEXT;
+          way_next = '0;
+        end else begin
+          state_next = WALK_READ;
+          way_next = way + 1'b1;
+        end
+      end
+      WALK_OFFER: begin
+        if (drain_ready) begin
+          state_next = WALK_CLEAR;
+          record_count_next = increment(record_count);
+        end
+      end
+      WALK_CLEAR: begin
+        if (way_granted || keep_entry) begin
+          keep_entry_next = 1'b0;
+          if (last_way) begin
+            state_next = WALK_NEXT;
+            way_next = '0;
+          end else begin
+            state_next = WALK_READ;
+            way_next = way + 1'b1;
+          end
+        end
+      end
+      WALK_NEXT: begin
+        if (marker_make) begin
+          state_next = WALK_MARKER;
+        end else if (set_move) begin
+          state_next = WALK_READ;
+          settling_next = 1'b1;
+        end
+      end
+      default: begin
+        if (drain_ready) begin
+          state_next = WALK_IDLE;
+        end
+      end
+    endcase
+  end
+
   always_ff @(posedge cluster_clk) begin
     if (reset) begin
       state <= WALK_IDLE;
@@ -143,71 +228,22 @@ module agg_walker
       moved <= 1'b0;
       record_count <= '0;
     end else begin
+      state <= state_next;
+      way <= way_next;
+      settling <= settling_next;
+      keep_entry <= keep_entry_next;
+      epoch <= epoch_next;
       moved <= start_apply | set_move;
-      if (config_overwrite && (state == WALK_OFFER || state == WALK_CLEAR)) begin
-        keep_entry <= 1'b1;
-      end
-      case (state)
-        WALK_IDLE: begin
-          if (start_apply) begin
-            state <= WALK_READ;
-            epoch <= ~epoch;
-            settling <= 1'b1;
-            record_count <= '0;
-          end
-        end
-        WALK_READ: begin
-          if (phase_b && settling) begin
-            settling <= 1'b0;
-          end
-          if (way_granted) begin
-            state <= WALK_CHECK;
-          end
-        end
-        WALK_CHECK: begin
-          if (entry_old) begin
-            state <= WALK_OFFER;
-          end else if (last_way) begin
-            state <= WALK_NEXT;
-            way <= '0;
-          end else begin
-            state <= WALK_READ;
-            way <= way + 1'b1;
-          end
-        end
-        WALK_OFFER: begin
-          if (drain_ready) begin
-            state <= WALK_CLEAR;
-            record_count <= increment(record_count);
-          end
-        end
-        WALK_CLEAR: begin
-          if (way_granted || keep_entry) begin
-            keep_entry <= 1'b0;
-            if (last_way) begin
-              state <= WALK_NEXT;
-              way <= '0;
-            end else begin
-              state <= WALK_READ;
-              way <= way + 1'b1;
-            end
-          end
-        end
-        WALK_NEXT: begin
-          if (marker_make) begin
-            state <= WALK_MARKER;
-          end else if (set_move) begin
-            state <= WALK_READ;
-            settling <= 1'b1;
-          end
-        end
-        default: begin
-          if (drain_ready) begin
-            state <= WALK_IDLE;
-          end
-        end
-      endcase
+      record_count <= record_count_next;
     end
+  end
+
+  (* keep *) always_ff @(posedge cluster_clk) begin
+    state_access <= reset ? WALK_IDLE : state_next;
+  end
+
+  (* keep *) always_ff @(posedge cluster_clk) begin
+    state_word <= reset ? WALK_IDLE : state_next;
   end
 
   // set pointer, shared with the clear walk after reset
@@ -271,7 +307,8 @@ module agg_walker
     end
   end
 
-  // drain record or marker word
+  // Drain record or marker word. The gate opens in WALK_CHECK and on a marker,
+  // which is made only in WALK_NEXT, so the state copy alone selects the word.
   logic word_clk;
 
   clock_gate u_word_gate (
@@ -282,7 +319,7 @@ module agg_walker
   );
 
   always_ff @(posedge word_clk) begin
-    if (marker_make) begin
+    if (state_word == WALK_NEXT) begin
       drain_word <= {RECORD_MARKER, 44'd0, ~epoch, drain_number + 1'b1, 16'd0, record_count, timestamp};
     end else begin
       drain_word <= {RECORD_DRAIN, entry[125], entry[123:0]};

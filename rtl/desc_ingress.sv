@@ -83,7 +83,9 @@ module desc_ingress
   end
 
   // The entry gates open on the transfer itself, because desc_valid gives no
-  // warning a cycle ahead.
+  // warning a cycle ahead. The gate is the only load enable, so the data
+  // inputs take the port directly. An entry that the gate opens in reset loads
+  // whatever the port holds, which no one reads, since reset clears its valid.
   for (genvar k = 0; k < 2; k++) begin : u_entry
     logic         load;
     logic         entry_clk;
@@ -99,9 +101,7 @@ module desc_ingress
     );
 
     always_ff @(posedge entry_clk) begin
-      if (load) begin
-        stored <= {desc_data[127:124], desc_data[111:0]};
-      end
+      stored <= {desc_data[127:124], desc_data[111:0]};
     end
 
     assign entry[k] = stored;
@@ -125,7 +125,15 @@ module desc_ingress
   logic         bad_packet;
   logic         start;
 
-  assign head = entry[read_pointer];
+  // The read pointer has three copies for the head's fields, since the one
+  // flop drove 116 multiplexers ahead of the packet decode and the token
+  // payload. The copies load as the pointer does, in the issue stage.
+  logic read_pointer_header;
+  logic read_pointer_upper;
+  logic read_pointer_lower;
+
+  assign head = {entry[read_pointer_header][115:96], entry[read_pointer_upper][95:48],
+                 entry[read_pointer_lower][47:0]};
   assign head_valid = entry_valid[read_pointer];
   assign head_kind = head[115:114];
   assign head_space = head[113:112];
@@ -237,6 +245,18 @@ module desc_ingress
       sram_write <= next_sram_write;
       read_reserve <= start & is_read;
     end
+  end
+
+  (* keep *) always_ff @(posedge cluster_clk) begin
+    read_pointer_header <= ~reset & (read_pointer ^ issuing);
+  end
+
+  (* keep *) always_ff @(posedge cluster_clk) begin
+    read_pointer_upper <= ~reset & (read_pointer ^ issuing);
+  end
+
+  (* keep *) always_ff @(posedge cluster_clk) begin
+    read_pointer_lower <= ~reset & (read_pointer ^ issuing);
   end
 
   // The token data gate passes every edge that may load a token, which is the

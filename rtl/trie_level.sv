@@ -190,20 +190,28 @@ module trie_level
   end else begin : g_next
     // The run bitmap is counted up to and including bit index in four 16-bit
     // groups, so that only small partial counts follow the SRAM in this cycle.
-    logic [5:0]      index;
+    logic [3:0][5:0] index;
     logic [63:0]     mask;
     logic [63:0]     masked;
     logic [3:0][4:0] partial;
     logic            is_node;
     logic            last_level;
 
-    assign index = count_token.payload[47:42];
+    // Each 16-bit group takes its own copy of the index, loaded beside
+    // count_data, since one copy fanned out to all 64 mask bits ahead of the
+    // count.
+    for (genvar g = 0; g < 4; g++) begin : u_index
+      (* keep *) always_ff @(posedge count_clk) begin
+        index[g] <= token_in.payload[47:42];
+      end
+    end
+
     assign is_node = read_data[127:126] == WORD_NODE;
     assign last_level = (LEVEL == 3) & ~count_token.family;
 
     always_comb begin
       for (int k = 0; k < 64; k++) begin
-        mask[k] = 6'(k) <= index;
+        mask[k] = 6'(k) <= index[k / 16];
       end
     end
 
@@ -249,12 +257,15 @@ module trie_level
     assign next_access = configuring & (count_token.address[10:8] == 3'(LEVEL + 1));
 
     // next address stage registers
+    // The base is stored less one, which takes an operand off the read
+    // stage's add. The sum is taken modulo 512 either way, so bit 8 still
+    // marks an index above 255.
     logic [3:0][4:0] partial_q;
-    logic [7:0]      base;
+    logic [8:0]      base_less_one;
 
     always_ff @(posedge read_clk) begin
       partial_q <= partial;
-      base <= read_data[71:64];
+      base_less_one <= {1'b0, read_data[71:64]} - 9'd1;
     end
 
     always_ff @(posedge cluster_clk) begin
@@ -270,8 +281,8 @@ module trie_level
     // base + count - 1, which is above 255 when bit 8 is set
     logic [8:0] next_index;
 
-    assign next_index = {1'b0, base} + 9'(partial_q[0]) + 9'(partial_q[1]) + 9'(partial_q[2])
-                      + 9'(partial_q[3]) - 9'd1;
+    assign next_index = base_less_one + 9'(partial_q[0]) + 9'(partial_q[1]) + 9'(partial_q[2])
+                      + 9'(partial_q[3]);
     assign overflow = next_index[8];
 
     assign next_sram_enable = (descend_q & ~overflow) | next_access_q;
