@@ -386,8 +386,10 @@ specification, as "Hash" says: ``agg_hash``'s ``config_token`` stuck at 1,
 and the reset term of the hash's first-token gate. The third, bit 26 of a
 ``csr`` counter, is a real fault that the bench cannot reach, since no
 register presets a counter and the bit needs about 67 million spills. The
-register lines that Release 2.0 changed have nine hand-drawn mutants of their
-own (``make mutants-changed``), since the check draws at random.
+lines that Release 2.0 changed, in the register change and the retiming, have
+hand-drawn mutants of their own (``make mutants-changed``), since the check
+draws at random. Mutants that only swap one copy of a duplicated register for
+another are left out, since the copies always hold the same value.
 
 Wrappers and memory models
 --------------------------

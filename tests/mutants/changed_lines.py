@@ -17,6 +17,15 @@ MUTANTS = {
     "clear_kept": ("rtl/csr.sv", "spill_lost <= 1'b0;", 2, "spill_lost <= 1'b1;"),
     "clear_first": ("rtl/csr.sv", "if (spill_drop_seen) begin", 1, "if (spill_drop_seen & ~spill_lost_clear) begin"),
     "read_bit_wrong": ("rtl/csr.sv", "register_read_data[18] = spill_lost;", 1, "register_read_data[19] = spill_lost;"),
+    "base_not_less_one": ("rtl/trie_level.sv", "{1'b0, read_data[71:64]} - 9'd1;", 1, "{1'b0, read_data[71:64]};"),
+    "bypass_match_inverted": ("rtl/agg_table.sv", "bypass_match = write_data[123:92] == request_key;", 1,
+                              "bypass_match = write_data[123:92] != request_key;"),
+    "bypass_data_dropped": ("rtl/agg_table.sv", "({128{|(select & t2_bypass)}} & write_data)", 1, "128'd0"),
+    "bypassed_way_kept": ("rtl/agg_table.sv", "{128{select[w] & ~t2_bypass[w]}}", 1, "{128{select[w]}}"),
+    "clear_data_kept": ("rtl/agg_table.sv", "write_data & {128{t4_write[w] & ~clear_busy}}", 1, "write_data"),
+    "pointer_copy_stale": ("rtl/desc_ingress.sv", "read_pointer_upper <= ~reset & (read_pointer ^ issuing);", 1,
+                           "read_pointer_upper <= ~reset & read_pointer;"),
+    "word_select_wrong": ("rtl/agg_walker.sv", "if (state_word == WALK_NEXT) begin", 1, "if (state_word == WALK_CHECK) begin"),
 }
 
 parser = argparse.ArgumentParser()

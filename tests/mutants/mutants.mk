@@ -1,4 +1,5 @@
-# Hand-drawn mutants of the lines that Release 2.0 changed in the RTL. Signoff's mutant check
+# Hand-drawn mutants of the lines that Release 2.0 changed in the RTL, the register change and
+# the retiming. Signoff's mutant check
 # draws at random and may miss them, so each one here must make some bench run fail. A mutant
 # that fails to build counts as not caught.
 MUTANT_DIR := build/mutants
