@@ -198,8 +198,13 @@ bump-sources: $(PDN_DB)
 
 # The whole sign-off: the flow to the GDS, then two sequences side by side. One signs off the
 # standard grade with signoff, the project's own checks and its reports; the other signs off the
-# fast grade with signoff. Every part runs, and the target fails if any failed. It takes hours.
-.PHONY: signoff signoff-standard signoff-fast
+# fast grade with signoff and gives its power at 833 ps. The fast grade's timing report and study
+# follow, since they read the clock report of the first. Every part runs, and the target fails if
+# any failed. It takes hours.
+FAST_SETTINGS := SPEED_GRADE=fast POWER_GRADE=fast POWER_PERIOD_NS=0.833 OWN_DIR=build/own_checks_fast \
+  REPORTS_DIR=build/reports/fast CLOCK_DIR=build/own_checks/clock_report
+
+.PHONY: signoff signoff-standard signoff-fast reports-fast
 signoff: macro-views
 	$(MAKE) gds
 	$(MAKE) bump-sources
@@ -208,6 +213,7 @@ signoff: macro-views
 	$(MAKE) --no-print-directory signoff-standard || status=1; \
 	wait $$fast || status=1; \
 	cat build/signoff_fast.log; \
+	$(MAKE) --no-print-directory reports-fast || status=1; \
 	$(MAKE) views || status=1; \
 	exit $$status
 
@@ -218,8 +224,18 @@ signoff-standard:
 	$(MAKE) check-own OWN_DB=$(FINAL_DB) OWN_SPEF=$(FINAL_SPEF) || status=1; \
 	$(MAKE) report-clocks || status=1; \
 	$(MAKE) power-report || status=1; \
-	$(MAKE) timing-report || status=1; \
+	$(MAKE) timing-report SPEED_GRADE=standard || status=1; \
 	exit $$status
 
 signoff-fast:
-	@signoff run $(FAST_SIGNOFF_CONFIG) --record
+	@status=0; \
+	signoff run $(FAST_SIGNOFF_CONFIG) --record || status=1; \
+	$(MAKE) check-power OWN_DB=$(FINAL_DB) OWN_SPEF=$(FINAL_SPEF) $(FAST_SETTINGS) || status=1; \
+	$(MAKE) power-report $(FAST_SETTINGS) || status=1; \
+	exit $$status
+
+reports-fast:
+	@status=0; \
+	$(MAKE) timing-report $(FAST_SETTINGS) || status=1; \
+	$(MAKE) timing-study REPORTS_DIR=build/reports/fast || status=1; \
+	exit $$status

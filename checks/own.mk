@@ -33,12 +33,14 @@ check-scan-shift:
 	$(call own_check,scan_shift,$(PYTHON) checks/scan_shift.py $(OWN_NETLIST) --chains $(OWN_CHAINS) \
 	  $(SPARE_PATCH_ARGUMENT) --out $(OWN_DIR)/scan_shift)
 
-# The power bars stand at the standard grade's clock, where the specification sets them.
+# The power bars stand at the standard grade's clock, where the specification sets them. The
+# fast grade's figures come from POWER_GRADE=fast with POWER_PERIOD_NS=0.833.
 POWER_GRADE ?= standard
+POWER_PERIOD_NS ?=
 
 check-power: macro-views
 	$(call own_check,power_ratios,env SPEED_GRADE=$(POWER_GRADE) $(PYTHON) checks/power_ratios.py $(OWN_DB) $(if $(OWN_SPEF),--spef $(OWN_SPEF)) \
-	  --design $(OWN_DESIGN) --views $(VIEWS_DIR) --out $(OWN_DIR)/power_ratios)
+	  --design $(OWN_DESIGN) --views $(VIEWS_DIR) $(if $(POWER_PERIOD_NS),--period-ns $(POWER_PERIOD_NS)) --out $(OWN_DIR)/power_ratios)
 
 # every check runs, and the target fails if any of them failed
 OWN_CHECKS := check-slvt check-gated check-sram-enables check-reset-x check-scan-shift check-power

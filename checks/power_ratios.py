@@ -25,6 +25,7 @@ parser.add_argument("--spef", help="extracted parasitics, else estimated from pl
 parser.add_argument("--views", default="build/views", help="macro Liberty without power groups")
 parser.add_argument("--sdc", default="constraints/func.sdc")
 parser.add_argument("--design", default="design.json")
+parser.add_argument("--period-ns", type=float, help="core clock period of the workloads, by default the design's")
 parser.add_argument("--out", default="build/own_checks/power_ratios")
 parser.add_argument("--timeout", type=int, default=1800)
 arguments = parser.parse_args([argument for argument in sys.argv[1:] if argument != "--"])
@@ -56,7 +57,7 @@ for entry in bench["plusargs"]:
         plusargs[match.group(1)] = entry.split()
 if any(name not in plusargs for name in WORKLOADS):
     cannot_run("the bench lacks one of the three workloads")
-period_ns = next(clock["period_ns"] for clock in design["clocks"] if clock["port"] == "clk")
+period_ns = arguments.period_ns or next(clock["period_ns"] for clock in design["clocks"] if clock["port"] == "clk")
 
 # netlist and its cell models: the kit's logic cells, and flops that keep edge semantics
 netlist = arguments.netlist

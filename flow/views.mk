@@ -9,12 +9,16 @@ export VIEWS_OUT VIEWS_DB
 export MACRO_VIEWS_DIR := $(VIEWS_DIR)
 
 HANDOFF := $(VIEWS_OUT)/reedling_tma
+# The func constraints come once for each speed grade: func for the standard grade and
+# func_fast for the fast one. Shift and the models are the same in both.
+VIEWS_FUNC_MODES := func func_fast
 HANDOFF_VIEWS := $(HANDOFF).gds $(HANDOFF).lef $(HANDOFF).v $(HANDOFF).spef \
-  $(foreach corner,$(VIEWS_CORNERS),$(HANDOFF).$(corner).lib $(HANDOFF).func.$(corner).sdc $(HANDOFF).shift.$(corner).sdc)
+  $(foreach corner,$(VIEWS_CORNERS),$(HANDOFF).$(corner).lib $(HANDOFF).shift.$(corner).sdc \
+    $(foreach mode,$(VIEWS_FUNC_MODES),$(HANDOFF).$(mode).$(corner).sdc))
 READBACK_DIR := $(VIEWS_OUT)/readback
 READBACKS := $(READBACK_DIR)/gds.txt $(READBACK_DIR)/lef.txt \
-  $(foreach corner,$(VIEWS_CORNERS),$(READBACK_DIR)/model.$(corner).txt \
-    $(READBACK_DIR)/func.$(corner).txt $(READBACK_DIR)/shift.$(corner).txt)
+  $(foreach corner,$(VIEWS_CORNERS),$(READBACK_DIR)/model.$(corner).txt $(READBACK_DIR)/shift.$(corner).txt \
+    $(foreach mode,$(VIEWS_FUNC_MODES),$(READBACK_DIR)/$(mode).$(corner).txt))
 
 $(VIEWS_OUT)/%: private LOG_DIR = $(VIEWS_OUT)/logs
 
@@ -45,8 +49,12 @@ $(HANDOFF).spef: $(VIEWS_OUT)/views.md5
 
 # one session for each mode and corner, as sign-off times them
 $(HANDOFF).func.%.sdc: $(HANDOFF).spef
-	$(call run,7_3_func_$*,env VIEWS_MODE=func VIEWS_CORNER=$* VIEWS_SDC=constraints/func.sdc VIEWS_SPEF=$< \
-	  $(OPENROAD_RUN) flow/views.tcl)
+	$(call run,7_3_func_$*,env VIEWS_MODE=func SPEED_GRADE=standard VIEWS_CORNER=$* VIEWS_SDC=constraints/func.sdc \
+	  VIEWS_SPEF=$< $(OPENROAD_RUN) flow/views.tcl)
+
+$(HANDOFF).func_fast.%.sdc: $(HANDOFF).spef
+	$(call run,7_3_func_fast_$*,env VIEWS_MODE=func_fast SPEED_GRADE=fast VIEWS_CORNER=$* VIEWS_SDC=constraints/func.sdc \
+	  VIEWS_SPEF=$< $(OPENROAD_RUN) flow/views.tcl)
 
 $(HANDOFF).shift.%.sdc: $(HANDOFF).spef
 	$(call run,7_3_shift_$*,env VIEWS_MODE=shift VIEWS_CORNER=$* VIEWS_SDC=constraints/shift.sdc VIEWS_SPEF=$< \
@@ -55,8 +63,8 @@ $(HANDOFF).shift.%.sdc: $(HANDOFF).spef
 # The models come from sessions of their own, one for each corner, on the func constraints
 # without the input drivers.
 $(HANDOFF).%.lib: $(HANDOFF).spef
-	$(call run,7_3_model_$*,env VIEWS_MODE=model VIEWS_CORNER=$* VIEWS_SDC=constraints/func.sdc VIEWS_SPEF=$< \
-	  $(OPENROAD_RUN) flow/views.tcl)
+	$(call run,7_3_model_$*,env VIEWS_MODE=model SPEED_GRADE=standard VIEWS_CORNER=$* VIEWS_SDC=constraints/func.sdc \
+	  VIEWS_SPEF=$< $(OPENROAD_RUN) flow/views.tcl)
 
 # read-back, each view in the tool that consumes it
 $(READBACK_DIR)/gds.txt: $(HANDOFF).gds flow/views_read_gds.py
@@ -81,6 +89,11 @@ $(READBACK_DIR)/func.%.txt: $(HANDOFF).func.%.sdc $(HANDOFF).v $(HANDOFF).spef f
 	@mkdir -p $(@D)
 	$(call run,7_4_read_func_$*,env VIEWS_MODE=func VIEWS_CORNER=$* $(STA) -no_init -exit flow/views_read_timing.tcl)
 	@grep '^views' $(LOG_DIR)/7_4_read_func_$*.log > $@
+
+$(READBACK_DIR)/func_fast.%.txt: $(HANDOFF).func_fast.%.sdc $(HANDOFF).v $(HANDOFF).spef flow/views_read_timing.tcl
+	@mkdir -p $(@D)
+	$(call run,7_4_read_func_fast_$*,env VIEWS_MODE=func_fast VIEWS_CORNER=$* $(STA) -no_init -exit flow/views_read_timing.tcl)
+	@grep '^views' $(LOG_DIR)/7_4_read_func_fast_$*.log > $@
 
 $(READBACK_DIR)/shift.%.txt: $(HANDOFF).shift.%.sdc $(HANDOFF).v $(HANDOFF).spef flow/views_read_timing.tcl
 	@mkdir -p $(@D)

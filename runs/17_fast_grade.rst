@@ -1,0 +1,215 @@
+The fast grade on a new base
+============================
+
+Release 2.0 lays the block out again in every layer, with Release 1.3's
+register change in the RTL, and signs the one layout off at 909 ps in the
+standard grade and at 833 ps in the fast grade. The flow builds at 833 ps from
+synthesis on, maps RVT and LVT only in synthesis, and brings back the timing
+ECO's port hold pass. This record covers run 63, the flow at 833 ps on the
+folded RTL; run 64, the timing study of Release 1.2's layout at 833 ps; run
+65, the retimed RTL; and run 66, a tree trial on run 63's placement.
+
+The study of Release 1.2's layout
+---------------------------------
+
+Run 64 took run 61's route repair database (ae295508), ran the timing ECO with
+the port hold pass and the finish stage on it at the standard grade, and read
+the result at 833 ps with ``make timing-study``. The ECO changed 18 hold clock
+buffers where run 61's changed 11, and at 909 ps the final database reads
+setup +18.7 ps and hold +8.1 ps, against run 61's +19.6 and +5.1 ps. The
+constraints there already held every ``set_max_delay`` at 830 ps. The new
+database files are ``6_5_eco.odb`` b6cc6b7a and ``6_final.odb`` 51666f52.
+
+At 833 ps and SS, 1,622 endpoints of ``clk`` lie under +10 ps. The worst path
+of each class splits as below, in ps, where skew is the capture clock's
+arrival less the launch clock's. Clock reconvergence gives back 21 to 31 ps on
+each row, and class e also carries the 360 ps input budget and its driver.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Endpoints
+     - Worst slack
+     - Launch
+     - Capture
+     - Skew
+     - Cell
+     - Wire
+     - Setup
+   * - a, trie read stage to the next SRAM address
+     - 19
+     - -55.0
+     - 354.7
+     - 264.7
+     - -89.9
+     - 729.6
+     - 14.6
+     - 50.0
+   * - b, ingress read pointer to the configuration write data
+     - 63
+     - -53.4
+     - 346.6
+     - 279.3
+     - -67.3
+     - 753.0
+     - 37.6
+     - 24.7
+   * - c, table T2 bypass to entry
+     - 124
+     - -53.1
+     - 342.1
+     - 293.7
+     - -48.4
+     - 757.2
+     - 42.9
+     - 34.3
+   * - d, drain walker state to the drain word
+     - 84
+     - -51.3
+     - 344.4
+     - 272.1
+     - -72.3
+     - 734.3
+     - 56.3
+     - 27.6
+   * - e, descriptor inputs to the ingress entries
+     - 185
+     - -35.0
+     - 333.0
+     - 275.7
+     - -57.3
+     - 367.8
+     - 30.0
+     - 24.9
+   * - Other
+     - 1,147
+     - -48.7
+     - 344.9
+     - 254.4
+     - -90.4
+     - 704.1
+     - 33.9
+     - 50.0
+
+The largest group of the other endpoints is the walker's state into the ways'
+SRAM write data and enables, 436 endpoints at worst -48.7 ps. The trie count
+stage's partial counts stand at -33.2 ps, all five worst from an index bit of
+``count_data`` to ``partial_q``, while its base registers have +513.0 ps. The
+count stage therefore cannot take any part of the read stage's add, and only
+work on the base side fits there. Without the port hold pass, on run 61's own
+database, class e reads -31.4 ps, so the pass costs it 3.6 ps of setup, and it
+raises class e's hold at FF from +5.2 to +8.5 ps.
+
+Classes and fixes
+-----------------
+
+Each fix retimes logic within its stage or copies a register for fanout. The
+copies are kept from merging by a ``keep`` attribute on their processes, which
+Yosys honours where it does not on the register's signal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Class
+     - Cause in the worst path
+     - Fix
+   * - a
+     - A five-operand add of the base and four partial counts, less one,
+       after a launch clock 90 ps behind the next macro's
+     - The base is stored less one, from the count stage's slack on the base
+       side, which takes an operand off the add
+   * - Count stage
+     - One index copy fanned out to all 64 mask bits ahead of the count
+     - Each 16-bit group takes its own copy of the index
+   * - b
+     - One pointer flop drove 116 multiplexers ahead of the packet decode and
+       the token payload
+     - Three copies of the pointer, for the header fields and the two halves
+       of the data
+   * - c
+     - The bypass select drove 128 multiplexers in each way ahead of the key
+       compare
+     - The bypassed write data is compared once beside the ways, each way
+       picks its own result or the bypass's, and the bypass data joins the
+       entry after the select
+   * - d
+     - The marker select waited on the walker's full state fanout and a set
+       compare
+     - A copy of the state selects the word, since the marker is made only in
+       ``WALK_NEXT``
+   * - Walker to the ways
+     - The clear's zero data waited on the walker's grant in every one of 128
+       bits
+     - The write data passes only for T4's writes, and a second state copy
+       serves the way access
+   * - e
+     - The load enable reached 116 multiplexers in each entry behind a gate
+       that already opens only on a load
+     - The entries load from the port under their gate alone
+
+The bench passes on the changed RTL, and all sixteen hand-drawn mutants of the
+changed lines are caught (``make mutants-changed``). Signoff's design, bench,
+coverage and mutant checks pass, with the same three survivors as before.
+
+Runs 63 and 65, the flow at 833 ps
+----------------------------------
+
+Run 63 built commit c430c60, the folded RTL without the retiming, on a clean
+clone to global route. Its first attempt stopped in placement repair, where
+the way select's fanout tree read 59.8 ps at its leaves' inputs, over the
+55 ps bound, with five leaves on the root and the root already at BUFx24. The
+far leaves now always hang from a branch level, which gave 50.0 ps. Run 65
+built 6b677c3, with the retiming, on a clean clone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 61 (909 ps)
+     - Run 63 (833 ps)
+     - Run 65 (833 ps)
+   * - Synthesized cells
+     - 28,612
+     - 29,040
+     - 27,180
+   * - Placed cells, SLVT share
+     - 29,327, 7.5%
+     - 30,442, 1.0%
+     - 28,545, 0.4%
+   * - Setup at placement
+     - +40.8
+     - -2.8
+     - -2.8
+   * - Setup and hold at the tree stage
+     - +21.7, +3.7
+     - +0.4, +4.4
+     - -0.3, +3.6
+   * - Hold buffers of the tree stage
+     - 314
+     - 1,065
+     - 913
+   * - Largest and spread of the tree stage's insertion at SS
+     - 352.8, 57.6
+     - 399.5, 66.9
+     - 359.4, 64.8
+   * - Setup and hold at global route
+     - +23.0, +10.8
+     - +20.1, +14.8
+     - +21.7, +11.6
+   * - Flavour swaps of global route's repair
+     - 243
+     - 1,030
+     - 462
+
+The retiming took 1,860 cells out of synthesis, mostly the bypass
+multiplexers, and halved the flavour swaps that global route's repair needed.
+Run 63's tree came out 47 ps deeper than run 61's. Its latest branch was the
+table's cluster gate, which the tree builder joined to a leaf buffer among
+three macro gates 65 um away, so that the leaf net alone took 157 ps. Run 66
+built the tree again on run 63's placement with ``CLOCK_CLUSTER_DIAMETER`` at
+40 um in place of 80, and every figure of the tree stage came out the same,
+so the setting does not reach the level of the tree that clocks the gates.
+Run 65's placement put the gate elsewhere and its tree is within 7 ps of run
+61's.
