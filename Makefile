@@ -173,9 +173,9 @@ include eco/source.mk
 include eco/layout.mk
 include eco/checks.mk
 
-# Continuous integration: the function checks with coverage and mutants, the model's own test,
-# the flow through placement, the floorplan and scan rules, and signoff's early run on the placed
-# database in both speed grades.
+# Continuous integration: the function checks with coverage and mutants, the hand-drawn mutants
+# of the changed lines, the model's own test, the flow through placement, the floorplan and scan
+# rules, and signoff's early run on the placed database in both speed grades.
 CI_DIR := build/ci
 SIGNOFF_CONFIG := signoff/reedling_tma.toml
 FAST_SIGNOFF_CONFIG := signoff/reedling_tma_fast.toml
@@ -184,6 +184,7 @@ FAST_SIGNOFF_CONFIG := signoff/reedling_tma_fast.toml
 ci: macro-views
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 	$(MAKE) model-test
+	$(MAKE) -j4 mutants-changed
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DB) --out $(CI_DIR)/early
