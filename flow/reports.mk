@@ -41,14 +41,16 @@ worst-paths:
 	done
 	@cat $(WORST_PATHS)
 
-# The fast grade's timing study of a layout. At SS it counts the setup endpoints of clk under
-# +10 ps by the class of their worst path, splits each class's five worst paths into clock
-# arrivals, cell and wire delay and setup time, and gives the trie count stage's worst endpoints.
+# The fast grade's timing study of a layout. At SS it reads the setup endpoints of clk under
+# STUDY_WINDOW ps, counts those under +10 ps by the class of their worst path, splits each class's
+# five worst paths into clock arrivals, cell and wire delay and setup time, and gives the trie
+# count stage's worst endpoints.
 # At FF, in a session of its own, it gives the hold of the descriptor ports' paths into the
 # ingress entries. A study that cannot read or class a path leaves no report.
 STUDY_DB ?= $(FINAL_DB)
 STUDY_SPEF ?= $(FINAL_SPEF)
 STUDY_GRADE ?= fast
+STUDY_WINDOW ?= 60
 TIMING_STUDY := $(REPORTS_DIR)/timing_study.txt
 
 .PHONY: timing-study
@@ -57,7 +59,7 @@ timing-study:
 	@mkdir -p $(REPORTS_DIR)
 	@: > $(TIMING_STUDY)
 	@for corner in SS FF; do \
-	  STUDY_REPORT=$(TIMING_STUDY) STUDY_DB=$(STUDY_DB) STUDY_SPEF=$(STUDY_SPEF) STUDY_CORNER=$$corner \
+	  STUDY_REPORT=$(TIMING_STUDY) STUDY_DB=$(STUDY_DB) STUDY_SPEF=$(STUDY_SPEF) STUDY_CORNER=$$corner STUDY_WINDOW=$(STUDY_WINDOW) \
 	    SPEED_GRADE=$(STUDY_GRADE) $(OPENROAD_RUN) flow/timing_study.tcl > $(REPORTS_DIR)/timing_study.$$corner.log 2>&1 \
 	    || { tail -5 $(REPORTS_DIR)/timing_study.$$corner.log; rm -f $(TIMING_STUDY); exit 1; }; \
 	done

@@ -19,16 +19,16 @@ read_constraints constraints/func.sdc
 # the top-level net trie_sram_write_data[0], which flattening numbers 1024 to 1151.
 set classes {
   a {trie read stage, partial counts to the next level's SRAM address and enable}
-    {^u_trie_level\[\d\]\.u_level\.(g_next\.(partial_q|base)\[\d+\]|descend_q)\$}
+    {^u_trie_level\[\d\]\.u_level\.(g_next\.(partial_q|base|base_less_one)\[\d+\]|descend_q)\$}
     {^u_trie_level\[\d\]\.u_level\.u_sram\.u_macro/(addr_in\[\d+\]|ce_in)$}
   b {ingress read pointer to the configuration write data}
-    {^u_desc_ingress\.read_pointer\$}
+    {^u_desc_ingress\.read_pointer(_header|_upper|_lower)?\$}
     {^(trie_sram_write_data\[(102[4-9]|10[3-9]\d|11[0-4]\d|115[01])\]|u_csr\.(write_high|drain_interval|time_prescale)\[\d+\])\$\S*/\w+$}
   c {table T2 bypass to entry}
     {^u_table\.t2_bypass\[\d\]\$}
     {^u_table\.entry\[\d+\]\$\S*/\w+$}
   d {drain walker state to the drain word}
-    {^u_table\.u_walker\.(state|way)\[\d\]\$}
+    {^u_table\.u_walker\.(state|state_word|state_access|way)\[\d\]\$}
     {^drain_word\[\d+\]\$\S*/\w+$}
   e {descriptor input ports into the ingress entries}
     {^desc_(valid|data\[\d+\])$}
@@ -246,12 +246,14 @@ report_worst_slack -max -digits 1
 suppress_message STA 1010
 
 if {$corner eq "SS"} {
-  # setup endpoints of clk under the limit
+  # Setup endpoints of clk are read up to the window, so that each class has its worst paths
+  # even where none is under the limit, and counted under the limit.
   set limit 10
+  set window $::env(STUDY_WINDOW)
   set paths {}
   foreach path [read_checks -path_delay max -to [get_clocks clk] -group_path_count 100000 -endpoint_path_count 1 \
-      -slack_max $limit] {
-    if {[dict get $path slack] >= $limit} continue
+      -slack_max $window] {
+    if {[dict get $path slack] >= $window} continue
     if {[dict get $path capture_clock] ni {clk max_delay}} {
       error "[dict get $path end] is checked against [dict get $path capture_clock], not clk"
     }
@@ -260,16 +262,22 @@ if {$corner eq "SS"} {
   set paths [by_slack $paths]
   set expected 0
   foreach path_end [find_timing_paths -path_delay max -to [get_clocks clk] -group_path_count 100000 \
-      -endpoint_path_count 1 -slack_max $limit] {
-    if {[get_property $path_end slack] < $limit} {
+      -endpoint_path_count 1 -slack_max $window] {
+    if {[get_property $path_end slack] < $window} {
       incr expected
     }
   }
   if {![llength $paths]} {
-    error "no setup endpoint of clk under +$limit ps"
+    error "no setup endpoint of clk under +$window ps"
   }
   if {[llength $paths] != $expected} {
-    error "read [llength $paths] paths for the $expected endpoints under +$limit ps"
+    error "read [llength $paths] paths for the $expected endpoints under +$window ps"
+  }
+  set under 0
+  foreach path $paths {
+    if {[dict get $path slack] < $limit} {
+      incr under
+    }
   }
 
   set descriptions {}
@@ -283,19 +291,21 @@ if {$corner eq "SS"} {
   }
 
   # class table
-  puts $report "\nsection setup at SS, [llength $paths] endpoints of clk under +$limit ps"
-  set columns "%-5s %9s %7s %7s %7s %7s %7s %7s %7s  %s"
-  puts $report [format $columns class endpoints worst launch capture skew cell wire setup description]
+  puts $report "\nsection setup at SS, $under endpoints of clk under +$limit ps, [llength $paths] under +$window ps read"
+  set columns "%-5s %9s %9s %7s %7s %7s %7s %7s %7s %7s  %s"
+  puts $report [format $columns class "under $limit" "under $window" worst launch capture skew cell wire setup description]
   dict for {name description} $descriptions {
-    set worst [lindex [dict get $members $name] 0]
+    set class_paths [dict get $members $name]
+    set worst [lindex $class_paths 0]
     if {![llength $worst]} {
-      puts $report [format $columns $name 0 - - - - - - - $description]
+      puts $report [format $columns $name 0 0 - - - - - - - $description]
       continue
     }
+    set class_under [llength [lsearch -all -inline -not [lmap path $class_paths {expr {[dict get $path slack] < $limit}}] 0]]
     dict with worst {
       set figures [lmap value [list $slack $launch $capture $skew $cell $wire [expr {abs($check)}]] {format %.1f $value}]
     }
-    puts $report [format $columns $name [llength [dict get $members $name]] {*}$figures $description]
+    puts $report [format $columns $name $class_under [llength $class_paths] {*}$figures $description]
   }
   puts $report "Launch to setup are the class's worst path, with the skew as capture minus launch."
 
@@ -309,10 +319,11 @@ if {$corner eq "SS"} {
   }
 
   # other endpoints
-  puts $report "\nsection other endpoints by startpoint and endpoint with bus bits folded, count and worst slack"
+  puts $report "\nsection other endpoints under +$limit ps by startpoint and endpoint with bus bits folded, count and worst slack"
   set group_counts {}
   set group_worst {}
   foreach path [dict get $members other] {
+    if {[dict get $path slack] >= $limit} continue
     set key "[regsub -all {\[\d+\]} [dict get $path start] {[*]}] -> [regsub -all {\[\d+\]} [dict get $path end] {[*]}]"
     dict incr group_counts $key
     if {![dict exists $group_worst $key]} {
@@ -322,8 +333,9 @@ if {$corner eq "SS"} {
   dict for {key count} $group_counts {
     puts $report [format "%5d %7.1f  %s" $count [dict get $group_worst $key] $key]
   }
-  puts $report "\nsection other endpoints, slack, startpoint and endpoint"
+  puts $report "\nsection other endpoints under +$limit ps, slack, startpoint and endpoint"
   foreach path [dict get $members other] {
+    if {[dict get $path slack] >= $limit} continue
     puts $report [format "%7.1f  %s -> %s" [dict get $path slack] [dict get $path start] [dict get $path end]]
   }
 
