@@ -239,11 +239,19 @@ module agg_walker
   end
 
   (* keep *) always_ff @(posedge cluster_clk) begin
-    state_access <= reset ? WALK_IDLE : state_next;
+    if (reset) begin
+      state_access <= WALK_IDLE;
+    end else begin
+      state_access <= state_next;
+    end
   end
 
   (* keep *) always_ff @(posedge cluster_clk) begin
-    state_word <= reset ? WALK_IDLE : state_next;
+    if (reset) begin
+      state_word <= WALK_IDLE;
+    end else begin
+      state_word <= state_next;
+    end
   end
 
   // set pointer, shared with the clear walk after reset
