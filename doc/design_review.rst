@@ -9,14 +9,17 @@ Release 1.2 added cases 27 to 31, the reading of the gate merge added case
 32 and the export write side's part of its fix, and the reading of the plan for
 Release 1.3, a metal-only register change, added cases E1 to E5, and the
 reading of the plan for Release 2.0, a new base with a fast grade, added cases
-G1 to G5. Each row gives
+G1 to G5. Rows F1 to F7 are the RTL changes that the fast grade's timing study
+asked for. Each row gives
 the failing case, its severity, the fix now in the specification or, for cases
 27 to 31, in the layout plan, and the bench run or flow run that covers it.
 Bench runs are named by their plusargs. Where a row names the release run, it
 is run 50, the clean run from which Release 1.2 was made, whose database the
 release run 53 signed off. Rows E1 to E5 name run 61, the clean run from
-which Release 1.3 is made. Rows G1 to G5 name the checks that cover them, and
-each says which of those checks has run so far.
+which Release 1.3 is made. Rows G1 to G5 and F1 to F7 name run 65, the
+first layout of the retimed RTL at 833 ps, and run 69, the clean run from which
+Release 2.0 is made. The timing study of Release 1.2's layout at 833 ps is run
+64.
 
 .. list-table::
    :header-rows: 1
@@ -461,6 +464,70 @@ each says which of those checks has run so far.
        share with the three workloads' power.
      - ``make check-slvt`` and ``make check-power`` on each trial and on the
        clean run. Not yet run on a Release 2.0 layout.
+   * - F1
+     - Trie read stage at 833 ps. The next level's SRAM address waits on a
+       five-operand add of the base and four partial counts, less one, after a
+       launch clock 90 ps behind the macro's (-55.0 ps, run 64).
+     - serious
+     - The count stage stores the base less one, from its +513 ps of slack on
+       the base side, so the read stage adds four operands. The count stage
+       takes no part of the count, since its partial counts stand at -33.2 ps.
+     - ``make timing-study`` on run 65: class a at +28.4 ps. Mutant
+       ``base_not_less_one`` caught by 12 of 12 runs.
+   * - F2
+     - Trie count stage at 833 ps. One copy of the index bits fans out to all
+       64 mask bits ahead of the count (-33.2 ps, run 64).
+     - serious
+     - Each 16-bit group takes its own copy of the index, loaded beside
+       ``count_data``.
+     - ``make timing-study`` on run 65: the partial counts at +16.4 ps, the
+       block's worst setup path in the fast grade.
+   * - F3
+     - Ingress read pointer at 833 ps. One flop drives 116 multiplexers ahead
+       of the packet decode and the token payload (-53.4 ps, run 64).
+     - serious
+     - Three copies of the pointer serve the header fields and the two halves
+       of the data, kept from merging by a ``keep`` attribute on their
+       processes.
+     - ``make timing-study`` on run 65: class b at +38.8 ps. Mutant
+       ``pointer_copy_stale`` caught by 12 of 12 runs.
+   * - F4
+     - Table T2 at 833 ps. The bypass select drives 128 multiplexers in each
+       way ahead of the key compare (-53.1 ps, run 64). The two-cycle loop is
+       fixed by the specification.
+     - serious
+     - The bypassed write data is compared once beside the ways, each way
+       picks its own compare result or the bypass's, and the bypass data joins
+       the entry after the select, within the same cycle.
+     - ``make timing-study`` on run 65: no class c endpoint under +60 ps.
+       Mutants ``bypass_match_inverted``, ``bypass_data_dropped`` and
+       ``bypassed_way_kept`` caught.
+   * - F5
+     - Drain walker at 833 ps. The drain word's marker select waits on the
+       walker's full state fanout and the set compare (-51.3 ps, run 64).
+     - serious
+     - A copy of the state selects the word, since the marker is made only in
+       ``WALK_NEXT``.
+     - ``make timing-study`` on run 65: class d at +57.0 ps. Mutant
+       ``word_select_wrong`` caught by 11 of 12 runs.
+   * - F6
+     - Walker to the ways at 833 ps. A clear's zero data waits on the walker's
+       grant in each of 128 bits, and the grant on the state's fanout
+       (436 endpoints at worst -48.7 ps, run 64).
+     - serious
+     - The write data passes only for T4's writes, so a clear writes zeros
+       without the grant, and a second state copy serves the way access.
+     - ``make timing-study`` on run 65. Mutant ``clear_data_kept`` caught by
+       12 of 12 runs.
+   * - F7
+     - Ingress entries at 833 ps (G2). The load enable reaches 116 multiplexers
+       in each entry behind a gate that already opens only on a load
+       (-35.0 ps, run 64).
+     - serious
+     - The entries load from the port under their gate alone. An entry that
+       the gate opens in reset loads the port, which no one reads.
+     - ``make timing-study`` on run 65: no class e endpoint under +60 ps, and
+       hold +13.0 ps at FF into the entries after the port hold pass.
 
 The reading of the layout plan also asked, as minor points, that spare groups
 stand only where the rows can hold them, that the macro clock window be held at

@@ -213,3 +213,71 @@ built the tree again on run 63's placement with ``CLOCK_CLUSTER_DIAMETER`` at
 so the setting does not reach the level of the tree that clocks the gates.
 Run 65's placement put the gate elsewhere and its tree is within 7 ps of run
 61's.
+
+Run 65 to the sign-off
+----------------------
+
+Run 65 went on from global route to the GDS and ``make signoff`` in the same
+folder. Route repair lost setup in its reroute, from +17.5 ps before it to
+-20.6 ps on the rerouted layout, and the timing ECO, which moved 19 macro
+clock links and 21 cells by flavour, brought the flow's reading back to
++16.4 ps. Both configurations gave SIGNOFF PASS with 27 checks passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (signoff, func)
+     - Standard grade, 909 ps
+     - Fast grade, 833 ps
+   * - Setup at SS, TT, FF
+     - +90.1, +245.4, +315.8 ps
+     - +16.4, +171.7, +242.1 ps
+   * - Hold at FF, func and shift
+     - +9.8 ps
+     - +9.8 ps
+   * - Port register skew on ``clk``
+     - 19.6 ps of 45.45
+     - 19.6 ps of 41.65
+   * - Worst slew at SS
+     - 279.5 ps
+     - 279.5 ps
+   * - IR drop on VDD
+     - 0.96%
+     - 1.06%
+
+``make report-clocks`` read 315.2 ps of mean insertion and 35.4 ps of spread
+on ``clk`` at SS, and every macro clock pin 21.2 to 37.4 ps ahead of its
+registers at SS and FF. The own checks read 1.45% SLVT, 98.49% of flops gated
+(5,818 of 5,907) and 11.302 mW of standard cells at full load at 909 ps, with
+idle at 9.7% and quarter load at 37.0%. At 833 ps the same workloads drew
+12.314 mW, with 9.6% and 36.9%. ``make timing-study`` on the final layout
+found no endpoint under +10 ps at 833 ps. The classes' worst paths read +28.4
+ps (a), +38.8 ps (b) and +57.0 ps (d), with no path of class c or e under
++60 ps, and the block's worst path is the count stage at +16.4 ps. The ingress
+entries hold +13.0 ps at FF after the port hold pass.
+
+The four-state reset check could not run on run 65. Icarus rejected the
+walker's state copies, written with a conditional operator on an enum, for
+want of a cast. The copies' reset is now an ``if``, and the check passes on
+the RTL of 29b93ab with no unknown sample in 2,380. Run 65's make signoff
+therefore failed on that check alone.
+
+Runs 67 to 69
+-------------
+
+Run 67, a clean ``make signoff`` of b86391d started while run 65 was still
+routing, reproduced every stage database of run 65 up to the tree stage. Its
+global route database differs from run 65's in content while its report is
+the same line for line. Its route repair was stopped by the kernel's
+out-of-memory killer at 18.8 GB while run 65's two sign-offs ran beside it. The
+machine's 47 GB do not hold a detailed route beside two sign-off runs. Run 68,
+a clean run of 5cd5cea, was stopped in placement once the reset check's
+failure on run 65 was found, and run 69 is the clean ``make signoff`` of
+29b93ab.
+
+A scratch session on run 65's tree database ran pin access and global route
+alone twice at four threads, and both wrote the same database (b9c7227a).
+Pin access therefore stays on four threads, and the global route stage's
+differences, which runs 65 and 67 show again, come from a later step of the
+stage. Stages from global route on are compared by their reports, DEF and
+netlist.

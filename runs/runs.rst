@@ -779,3 +779,75 @@ the placed standard cells without taps and filler.
      - 0 (signoff DRC and routing)
      - 31,664
      - The metal-only change for Release 1.3
+   * - 63
+     - c430c60, clean clone
+     - global route at 833 ps, the folded RTL without retiming
+     - +20.1 (flow, fast grade)
+     - 0.0
+     - +14.8
+     - 399.5
+     - 1,065 at the tree stage, 293 at global route
+     - 0
+     - not run
+     - 30,442
+     - The fast grade on a new base
+   * - 64
+     - 9ef88fa, run 61's route repair database
+     - timing ECO with the port hold pass and finish at 909 ps, read at 833 ps
+     - -55.0 (study, fast grade)
+     - not read
+     - +8.1 at 909 ps
+     - as run 61
+     - as run 61
+     - as run 61
+     - not run
+     - 31,664
+     - The fast grade on a new base
+   * - 65
+     - 6b677c3, clean clone
+     - GDS, both sign-offs (SIGNOFF PASS), own checks (reset check could not run), views
+     - +16.4 fast, +90.1 standard (signoff, func)
+     - 0.0
+     - +9.8 (signoff)
+     - 359.4
+     - 913 at the tree stage, 571 at global route, 98 at route repair
+     - 0
+     - 0 (signoff DRC and routing)
+     - 31,745
+     - The fast grade on a new base
+   * - 66
+     - c430c60, run 63's placement
+     - tree stage with ``CLOCK_CLUSTER_DIAMETER`` 40
+     - +0.4 (flow), as run 63
+     - 0.0
+     - +4.4
+     - 399.5, as run 63
+     - 1,065
+     - not run
+     - not run
+     - 30,442
+     - The fast grade on a new base
+   * - 67
+     - b86391d, clean clone
+     - route repair, stopped by the out-of-memory killer
+     - as run 65 to global route
+     - 0.0
+     - as run 65
+     - 359.4
+     - as run 65
+     - 0
+     - not run
+     - 31,745
+     - The fast grade on a new base
+   * - 68
+     - 5cd5cea, clean clone
+     - placement, stopped
+     - not read
+     - not read
+     - not read
+     - no tree
+     - no tree
+     - not run
+     - not run
+     - not read
+     - The fast grade on a new base
