@@ -17,9 +17,9 @@ Bench runs are named by their plusargs. Where a row names the release run, it
 is run 50, the clean run from which Release 1.2 was made, whose database the
 release run 53 signed off. Rows E1 to E5 name run 61, the clean run from
 which Release 1.3 is made. Rows G1 to G5 and F1 to F7 name run 65, the
-first layout of the retimed RTL at 833 ps, and run 69, the clean run from which
-Release 2.0 is made. The timing study of Release 1.2's layout at 833 ps is run
-64.
+first layout of the retimed RTL at 833 ps, and run 69, the clean run of main's
+RTL and flow, which missed the clock tree's spread. The timing study of
+Release 1.2's layout at 833 ps is run 64.
 
 .. list-table::
    :header-rows: 1
@@ -414,7 +414,8 @@ Release 2.0 is made. The timing study of Release 1.2's layout at 833 ps is run
      - Every ``set_max_delay`` is 830 ps in both grades and every mode, the
        reset assertion bound included.
      - Signoff's ``sdc`` check in ``reedling_tma-fast``, func and shift, in the
-       early run of every CI run and in the clean run.
+       early run of every CI run, and in runs 65 and 69, both passing with
+       every bound at 0.83 ns.
    * - G2
      - The port hold pass, which returns, makes the ingress entries capture
        earlier. Run 54 read setup +18.7 ps at 909 ps there, about -55 ps at
@@ -426,7 +427,9 @@ Release 2.0 is made. The timing study of Release 1.2's layout at 833 ps is run
        the port hold pass restores hold.
      - Signoff's setup at SS in ``reedling_tma-fast`` and hold at FF in both
        configurations, with the five worst paths of each class in the timing
-       study (``make timing-study``). Not yet run on a Release 2.0 layout.
+       study (``make timing-study``). Run 65: no class e endpoint under +60 ps
+       and +13.0 ps of hold into the entries. Run 69: setup +22.0 ps and hold
+       +8.1 ps in the fast grade.
    * - G3
      - Synthesis and signoff's bench runs read one period from
        ``design.json``, and signoff's power check fails when the workload's
@@ -436,10 +439,8 @@ Release 2.0 is made. The timing study of Release 1.2's layout at 833 ps is run
      - ``design.json`` keeps 0.909 ns, the flow reads the fast period from its
        own setting, and each configuration names its own workload at its own
        period, so ``[power]`` and the modes leave the common file.
-     - Signoff's power check in both configurations of the clean run. The fast
-       configuration's workload ran at 0.833 ns in a trial on run 61's
-       database, where signoff's probe read ``clk`` at 0.833 ns, and the run
-       failed there only on Release 1.2's identity value.
+     - Signoff's power check in both configurations, passing in runs 65 and
+       69 with the workload at 0.909 and 0.833 ns.
    * - G4
      - The lock holds the fast limits and Release 1.3's bench from the start,
        so main's lock check fails. The bench alone fails on Release 1.2's RTL,
@@ -462,8 +463,8 @@ Release 2.0 is made. The timing study of Release 1.2's layout at 833 ps is run
      - Synthesis maps RVT and LVT only. SLVT comes from repair and the timing
        ECO on named paths, within about 8% of cells, and each trial reads the
        share with the three workloads' power.
-     - ``make check-slvt`` and ``make check-power`` on each trial and on the
-       clean run. Not yet run on a Release 2.0 layout.
+     - ``make check-slvt`` and ``make check-power`` on runs 65 and 69: 1.45%
+       and 1.30% SLVT, and quarter load at 37.0% and 37.2% of full load.
    * - F1
      - Trie read stage at 833 ps. The next level's SRAM address waits on a
        five-operand add of the base and four partial counts, less one, after a

@@ -7,7 +7,9 @@ standard grade and at 833 ps in the fast grade. The flow builds at 833 ps from
 synthesis on, maps RVT and LVT only in synthesis, and brings back the timing
 ECO's port hold pass. This record covers run 63, the flow at 833 ps on the
 folded RTL; run 64, the timing study of Release 1.2's layout at 833 ps; run
-65, the retimed RTL; and run 66, a tree trial on run 63's placement.
+65, the retimed RTL; run 66, a tree trial on run 63's placement; runs 67 to
+69, clean runs of the commits that followed; and runs 70 and 71, tree trials
+on run 69's placement. No run has yet met every bar of Release 2.0.
 
 The study of Release 1.2's layout
 ---------------------------------
@@ -281,3 +283,132 @@ Pin access therefore stays on four threads, and the global route stage's
 differences, which runs 65 and 67 show again, come from a later step of the
 stage. Stages from global route on are compared by their reports, DEF and
 netlist.
+
+Run 69
+------
+
+Run 69 is the clean ``make signoff`` of 29b93ab, on a fresh clone with an
+empty ``build/`` and an empty home folder, with runs 70 and 71 beside its
+detailed route. It took 1 h 37 min to the GDS. Both configurations gave
+SIGNOFF PASS with 27 checks passed, and every own check passed but the clock
+report, whose ``make report-clocks`` line reads::
+
+  func SS clk: macro clock u_export_queue.bank[1].u_regfile.u_macro/wclk leads its registers by 46.5 ps, outside the window of 20 to 40 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 65
+     - Run 69
+     - Bar
+   * - Setup at SS, fast grade
+     - +16.4 ps
+     - +22.0 ps
+     - +10 ps
+   * - Setup at SS, standard grade
+     - +90.1 ps
+     - +95.7 ps
+     - +10 ps
+   * - Hold at FF, func and shift
+     - +9.8 ps
+     - +8.1 ps
+     - +5 ps
+   * - Port register skew on ``clk``
+     - 19.6 ps
+     - 26.0 ps
+     - 40 ps
+   * - Worst slew at SS
+     - 279.5 ps
+     - 299.9 ps
+     - 304 ps
+   * - Mean insertion at SS
+     - 315.2 ps
+     - 338.2 ps
+     - 340 ps
+   * - Spread at SS
+     - 35.4 ps
+     - 62.7 ps, missed
+     - 50 ps
+   * - Macro clock leads at SS and FF
+     - 21.2 to 37.4 ps
+     - 21.1 to 46.5 ps, one missed
+     - 20 to 40 ps
+   * - SLVT share
+     - 1.45%
+     - 1.30%
+     - 28%, about 8% planned
+   * - Standard cells at full load, 909 ps
+     - 11.302 mW
+     - 11.379 mW
+     - 12.2 mW
+   * - Clock network at full load, 909 ps
+     - 3.698 mW
+     - 3.810 mW
+     - 4.76 mW
+   * - Idle and quarter load, 909 ps
+     - 9.7%, 37.0%
+     - 10.0%, 37.2%
+     - 13%, 38%
+   * - Standard cells at full load, 833 ps
+     - 12.314 mW
+     - 12.399 mW
+     - given beside
+   * - Idle and quarter load, 833 ps
+     - 9.6%, 36.9%
+     - 9.8%, 37.1%
+     - given beside
+   * - Placed cells
+     - 31,745
+     - 31,872
+     - 57,000
+
+Timing met in both grades with room, and the misses are the clock tree's. The
+retimed RTL thus carries the fast grade, while the tree's depth and spread
+depend on how the tree builder lays its root over the clock gates, which
+changed with a small change to synthesis. Release 2.0 is therefore not made
+from run 69.
+
+The tree of run 69 and runs 70 and 71
+-------------------------------------
+
+Run 69's synthesis differs from run 65's, since the reset of the state copies
+is now written as an ``if`` (27,506 cells against 27,180), and its tree came
+out like run 63's: 396.3 ps at most at the tree stage and 75.6 ps of spread,
+against run 65's 359.4 and 64.8 ps. The root tree over the clock gates put its
+first branch buffer 49 um south of the middle, at (115.3, 41.6), on trie level
+5's macro gate, while nine of its leaf buffers stand west of x = 67 um. A
+buffer that the tree builder's wire repair added at (91.5, 90.7) then carries
+them back, so that trie level 0's read stage, the latest branch, passes about
+330 um of clock wire.
+
+Run 70 built the tree again on run 69's placement with
+``CLOCK_BUFFER_DISTANCE`` at 60 um in place of 100, and it came out the same
+(396.5 ps, 76.0 ps). Run 71 took the macro clock gates off the root net before
+the tree was built, in place of after it, so that they no longer steer its
+branch points. The tree stage then read 347.4 ps at most and 68.4 ps of spread,
+49 ps less insertion than run 69, but with no tap near the macros seven of the
+sixteen macro clock pins came out late or outside their window, the export
+queue's bank 0 write clock 39.1 ps late at SS. The change therefore needs taps
+for the macro chains of their own before it can serve, and it is not in the
+flow.
+
+What failed or went unchecked
+-----------------------------
+
+- No run has met every bar, so Release 2.0 is not made. Run 65 met every bar
+  measured but its four-state reset check could not run. Run 69, with the
+  check's fix, missed the tree's spread and one macro clock window.
+- The root tree over the clock gates is laid out by the tree builder from the
+  gates' positions, and it varies with them. Run 71's removal of the macro
+  gates from it is not usable until the macro chains get taps of their own.
+- The global route stage does not repeat its database at four threads (runs
+  65 and 67), though pin access and global route alone do. The step that
+  varies was not found.
+- ``make hold-report`` was not run on runs 65 and 69. The hold buffer counts
+  are those that each stage's log reports.
+- Run 67 stopped before its sign-off, so run 65's layout has no second clean
+  reading.
+- Run 61's folder lost its synthesis outputs and first floorplan database,
+  which a ``make views`` of this session rebuilt over them before it was
+  stopped. Run 61's committed records are unaffected.

@@ -851,3 +851,39 @@ the placed standard cells without taps and filler.
      - not run
      - not read
      - The fast grade on a new base
+   * - 69
+     - 29b93ab, clean clone
+     - GDS, both sign-offs (SIGNOFF PASS), own checks (clock report FAIL on one macro window), reports, views
+     - +22.0 fast, +95.7 standard (signoff, func)
+     - 0.0
+     - +8.1 (signoff)
+     - 396.3
+     - 719 at the tree stage, 803 at global route, 114 at route repair
+     - 0
+     - 0 (signoff DRC and routing)
+     - 31,872
+     - The fast grade on a new base
+   * - 70
+     - 29b93ab, run 69's placement
+     - tree stage with ``CLOCK_BUFFER_DISTANCE`` 60
+     - +3.1 (flow)
+     - 0.0
+     - +3.7
+     - 396.5
+     - 738
+     - not run
+     - not run
+     - 28,665 at placement, as run 69
+     - The fast grade on a new base
+   * - 71
+     - 29b93ab with the macro gates off the root net, run 69's placement
+     - tree stage
+     - -0.4 (flow)
+     - -1.6
+     - +1.7
+     - 347.4, seven macro clock pins late or outside their window
+     - 865
+     - not run
+     - not run
+     - 28,665 at placement, as run 69
+     - The fast grade on a new base
