@@ -363,7 +363,19 @@ report, whose ``make report-clocks`` line reads::
      - 31,872
      - 57,000
 
-Timing met in both grades with room, and the misses are the clock tree's. The
+``make timing-study`` on run 69's final layout, which ``make signoff`` now
+runs, read no endpoint under +10 ps at 833 ps and 781 under +60 ps::
+
+  class  under 10  under 60   worst  launch capture    skew    cell    wire   setup
+  a             0        25    22.1   378.0   295.0   -83.0   663.3     7.5    50.0
+  b             0        34    32.3   366.9   324.0   -42.9   701.2    29.5    25.8
+  c             0         0       -       -       -       -       -       -       -
+  d             0        35    26.9   355.3   311.3   -43.9   691.9    40.4    23.1
+  e             0         0       -       -       -       -       -       -       -
+  other         0       687    22.0   353.2   306.4   -46.8   651.4    41.4    64.7
+
+The ingress entries hold +21.7 ps at FF. Timing met in both grades with room,
+and the misses are the clock tree's. The
 retimed RTL thus carries the fast grade, while the tree's depth and spread
 depend on how the tree builder lays its root over the clock gates, which
 changed with a small change to synthesis. Release 2.0 is therefore not made
