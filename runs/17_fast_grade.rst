@@ -417,8 +417,10 @@ What failed or went unchecked
 - The global route stage does not repeat its database at four threads (runs
   65 and 67), though pin access and global route alone do. The step that
   varies was not found.
-- ``make hold-report`` was not run on runs 65 and 69. The hold buffer counts
-  are those that each stage's log reports.
+- ``make hold-report`` was not run on run 65, whose hold buffer counts are
+  those of the stage logs. On run 69 it counted 1,636 hold buffers, 719 from
+  the tree stage, 803 from global route and 114 from route repair, against
+  the bar of 2,000.
 - Run 67 stopped before its sign-off, so run 65's layout has no second clean
   reading.
 - Run 61's folder lost its synthesis outputs and first floorplan database,
