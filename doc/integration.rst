@@ -542,10 +542,13 @@ Views and corners
      - One SPEF, since the kit has one set of extraction rules, read at every
        corner
    * - Constraints
-     - ``reedling_tma.func.SS.sdc`` and the same for TT and FF and for shift
+     - ``reedling_tma.func.SS.sdc`` and the same for TT and FF and for shift,
+       and from Release 2.0 ``reedling_tma.func_fast.SS.sdc`` and the same for
+       TT and FF
      - Each mode's constraints at each corner, with the port delays
        referenced to the register clock pin that arrives nearest that
-       corner's mean
+       corner's mean. The func files are the standard grade's and the
+       func_fast files the fast grade's.
 
 The models' arcs start at the clock pin and include the insertion delay,
 whereas the constraints count from the mean register arrival.
