@@ -8,7 +8,7 @@ synthesis on, maps RVT and LVT only in synthesis, and brings back the timing
 ECO's port hold pass. This record covers run 63, the flow at 833 ps on the
 folded RTL; run 64, the timing study of Release 1.2's layout at 833 ps; run
 65, the retimed RTL; run 66, a tree trial on run 63's placement; runs 67 to
-69, clean runs of the commits that followed; and runs 70 and 71, tree trials
+69, clean runs of the commits that followed; and runs 70 to 72, tree trials
 on run 69's placement. No run has yet met every bar of Release 2.0.
 
 The study of Release 1.2's layout
@@ -381,8 +381,8 @@ depend on how the tree builder lays its root over the clock gates, which
 changed with a small change to synthesis. Release 2.0 is therefore not made
 from run 69.
 
-The tree of run 69 and runs 70 and 71
--------------------------------------
+The tree of run 69 and runs 70 to 72
+------------------------------------
 
 Run 69's synthesis differs from run 65's, since the reset of the state copies
 is now written as an ``if`` (27,506 cells against 27,180), and its tree came
@@ -403,7 +403,12 @@ branch points. The tree stage then read 347.4 ps at most and 68.4 ps of spread,
 sixteen macro clock pins came out late or outside their window, the export
 queue's bank 0 write clock 39.1 ps late at SS. The change therefore needs taps
 for the macro chains of their own before it can serve, and it is not in the
-flow.
+flow. Run 72 repeated run 71 with ``MACRO_CLOCK_TAP_RADIUS`` at 160 um in
+place of 60, so that each chain may start from a farther tap. The tree stage
+read 354.5 ps at most and 70.5 ps of spread, and twelve of the sixteen macro
+clock pins came within or near their window, while table way 1 stayed 30.3 ps
+late at SS and the export queue's bank 0 clocks arrived 0.6 and 7.5 ps ahead.
+Neither run was taken past the tree stage.
 
 What failed or went unchecked
 -----------------------------

@@ -887,3 +887,15 @@ the placed standard cells without taps and filler.
      - not run
      - 28,665 at placement, as run 69
      - The fast grade on a new base
+   * - 72
+     - 29b93ab with the macro gates off the root net, run 69's placement
+     - tree stage with ``MACRO_CLOCK_TAP_RADIUS`` 160
+     - +0.1 (flow)
+     - 0.0
+     - +2.7
+     - 354.5, table way 1's macro clock 30.3 ps late
+     - not read
+     - not run
+     - not run
+     - 28,665 at placement, as run 69
+     - The fast grade on a new base
