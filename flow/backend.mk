@@ -37,11 +37,12 @@ backend: gds
 
 TIMING_SCRIPTS = $(SDC_FILE) flow/libraries.tcl flow/read_constraints.tcl flow/parasitics.tcl flow/clock_arrivals.tcl
 
-CTS_INPUTS = $(PLACE_DB) $(TIMING_SCRIPTS) flow/cts.tcl flow/clock_tree.tcl flow/cts_macro_clocks.tcl flow/macro_chains.tcl flow/mirroring.tcl
+CTS_INPUTS = $(PLACE_DB) $(TIMING_SCRIPTS) flow/cts.tcl flow/clock_tree.tcl flow/cts_macro_clocks.tcl flow/macro_chains.tcl flow/mirroring.tcl \
+  flow/clock_tuning.tcl
 CTS_SETTINGS = $(DONT_USE_CELLS) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(CLOCK_WIRE_LAYER) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) \
   $(CLOCK_CLUSTER_SIZE) $(CLOCK_CLUSTER_DIAMETER) $(CLOCK_BUFFER_DISTANCE) $(CLOCK_GATE_CELL) $(MACRO_CLOCK_TAP_RADIUS) \
   $(CLOCK_PIN_SLEW) $(CLOCK_LEAF_BUFFERS) $(CLOCK_LEAF_SLEW) $(CLOCK_BALANCE_TOLERANCE) $(MACRO_CLOCK_LEAD) $(MACRO_CLOCK_BUFFER) $(MACRO_CLOCK_DRIVER) \
-  $(MACRO_CLOCK_CHAIN) $(MACRO_CLOCK_TRIALS) $(CELL_PAD) $(SETUP_MARGIN) $(HOLD_MARGIN)
+  $(MACRO_CLOCK_CHAIN) $(MACRO_CLOCK_TRIALS) $(CELL_PAD) $(SETUP_MARGIN) $(HOLD_MARGIN) $(CLOCK_SPREAD_BOUND)
 
 $(CTS_DB).md5: $(PLACE_DB) FORCE
 	$(call content_stamp,$(CTS_INPUTS),$(CTS_SETTINGS))
@@ -89,7 +90,7 @@ $(REPAIR_DB): $(REPAIR_DB).md5
 
 ECO_INPUTS = $(REPAIR_DB) $(TIMING_SCRIPTS) flow/extract.tcl flow/clock_tuning.tcl flow/timing_eco.tcl
 ECO_SETTINGS = $(DONT_USE_CELLS) $(MACRO_CLOCK_LEAD) $(PORT_SKEW_TOLERANCE) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) \
-  $(LEAKAGE_SLACK_MARGIN) $(LEAKAGE_SLACK_HEADROOM) $(ECO_SLEW_BOUND)
+  $(LEAKAGE_SLACK_MARGIN) $(LEAKAGE_SLACK_HEADROOM) $(ECO_SLEW_BOUND) $(CLOCK_SPREAD_BOUND)
 
 $(ECO_DB).md5: $(REPAIR_DB) FORCE
 	$(call content_stamp,$(ECO_INPUTS),$(ECO_SETTINGS))

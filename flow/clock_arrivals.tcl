@@ -386,3 +386,59 @@ proc repair_port_register_skew {clock tolerance} {
   }
   return $moves
 }
+
+# buffers and gates of both clock trees, from the clock ports down
+proc clock_tree_cells {} {
+  set block [ord::get_db_block]
+  set cells {}
+  set frontier {}
+  foreach clock [all_clocks] {
+    lappend frontier [[$block findBTerm [get_full_name [lindex [get_property $clock sources] 0]]] getNet]
+  }
+  while {[llength $frontier]} {
+    set frontier [lassign $frontier net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        set output Y
+      } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set output GCLK
+      } else {
+        continue
+      }
+      lappend cells $inst
+      set next [[$inst findITerm $output] getNet]
+      if {$next ne "NULL"} {
+        lappend frontier $next
+      }
+    }
+  }
+  return $cells
+}
+
+# Timing repair after the tree stage may swap a tree cell's flavour. Run 69's global route stage
+# gave the root buffer, the first branch buffer and the eastern second-level buffer the SL flavour
+# and left the southern one in L, which brought the eastern registers 22 to 31 ps earlier and the
+# western ones 11 ps, and the spread grew from 50.6 to 59.3 ps. The tree's flavours are read
+# before each repair and put back after it. The tree's own passes still tune them.
+proc clock_tree_flavours {} {
+  return [lmap inst [clock_tree_cells] {list [$inst getName] [[$inst getMaster] getName]}]
+}
+
+proc restore_clock_tree_flavours {flavours} {
+  set block [ord::get_db_block]
+  set restored 0
+  foreach entry $flavours {
+    lassign $entry name master
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set current [[$inst getMaster] getName]
+    if {$current ne $master && [regsub {_(R|L|SL)$} $current ""] eq [regsub {_(R|L|SL)$} $master ""]} {
+      replace_cell $name $master
+      incr restored
+    }
+  }
+  return $restored
+}

@@ -48,32 +48,28 @@ proc window_error {pin means lead} {
   return $error
 }
 
+# The buffer or gate that drives a clock net, and its clock input, or an empty list where the
+# driver is another cell or kept as it is.
+proc clock_cell_driving {net} {
+  foreach other [$net getITerms] {
+    if {![$other isOutputSignal]} continue
+    set driver [$other getInst]
+    set master [[$driver getMaster] getName]
+    if {[$driver isDoNotTouch]} break
+    if {[string match BUF* $master]} {
+      return [list $driver A]
+    } elseif {[string match ICG* $master]} {
+      return [list $driver CLK]
+    }
+  }
+  return {}
+}
+
 # The clock cells that serve only one pin, from the pin up to the first cell whose output also
 # drives another load: the chain's buffers, the macro's own gate, and any tree buffer left with
 # that gate as its only load. A change to any of them moves the pin and no register.
 proc exclusive_clock_cells {iterm} {
-  set cells {}
-  set net [$iterm getNet]
-  while {$net ne "NULL" && [llength [$net getITerms]] == 2 && ![llength [$net getBTerms]]} {
-    set driver ""
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver [$other getInst]
-      }
-    }
-    if {$driver eq "" || [$driver isDoNotTouch]} break
-    set master [[$driver getMaster] getName]
-    if {[string match BUF* $master]} {
-      set input A
-    } elseif {[string match ICG* $master]} {
-      set input CLK
-    } else {
-      break
-    }
-    lappend cells [$driver getName]
-    set net [[$driver findITerm $input] getNet]
-  }
-  return $cells
+  return [clock_cells_above $iterm 1000 1]
 }
 
 # The clock cells that serve only one macro clock pin take the combination of flavours that brings
@@ -359,12 +355,7 @@ proc settle_hold_by_clock_flavours {margin setup_margin} {
   lassign $::env(MACRO_CLOCK_LEAD) lead_min lead_max
   set lead [expr {($lead_min + $lead_max) / 2.0}]
   set tolerance [expr {($lead_max - $lead_min) / 2.0}]
-  set macros {}
-  foreach macro_pin [macro_clock_pins] {
-    lassign $macro_pin macro pin_name
-    set pin [get_pins $macro/$pin_name]
-    dict set macros $macro/$pin_name [list $pin [macro_registers $macro [clock_of_pin $pin]]]
-  }
+  set macros [macro_pin_registers]
 
   set changed 0
   foreach path $paths {
@@ -390,15 +381,8 @@ proc settle_hold_by_clock_flavours {margin setup_margin} {
       set errors [dict map {name entry} $macros {lead_error {*}$entry $lead}]
       replace_cell $buffer [flavour_of $current $vt]
       set setup_after [worst_slack -max]
-      set leads_kept 1
-      dict for {name entry} $macros {
-        set before [dict get $errors $name]
-        set limit [expr {$before <= $tolerance ? $tolerance : $before + 0.5}]
-        if {[lead_error {*}$entry $lead] > $limit} {
-          set leads_kept 0
-        }
-      }
-      if {[get_property $endpoint slack_min] > $slack && [worst_slack -min] >= $hold && $leads_kept
+      if {[get_property $endpoint slack_min] > $slack && [worst_slack -min] >= $hold
+          && [leads_kept $macros $errors $lead $tolerance]
           && ($setup_after >= $setup_margin || $setup_after >= $setup)} {
         incr changed
       } else {
@@ -440,4 +424,184 @@ proc instance_footprints {} {
     dict set footprints [$inst getName] [regsub {_(R|L|SL)$} [[$inst getMaster] getName] ""]
   }
   return $footprints
+}
+
+# the clock cells above a pin, nearest first, through buffers and gates, at most count, and only
+# while each drives nothing else where exclusive is set
+proc clock_cells_above {iterm count {exclusive 0}} {
+  set cells {}
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [llength $cells] < $count
+      && (!$exclusive || ([llength [$net getITerms]] == 2 && ![llength [$net getBTerms]]))} {
+    set cell [clock_cell_driving $net]
+    if {![llength $cell]} break
+    lassign $cell driver input
+    lappend cells [$driver getName]
+    set net [[$driver findITerm $input] getNet]
+  }
+  return $cells
+}
+
+# clock pins of one clock's registers, macros left out
+proc clock_registers {clock} {
+  set registers {}
+  foreach pin [all_registers -rise_clock $clock -clock_pins -edge_triggered] {
+    if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+      lappend registers $pin
+    }
+  }
+  return $registers
+}
+
+proc arrival_spread {registers} {
+  set arrivals [lsort -real [lmap pin $registers {clock_arrival $pin max}]]
+  return [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
+}
+
+# every macro clock pin with its registers, by name
+proc macro_pin_registers {} {
+  set macros {}
+  foreach macro_pin [macro_clock_pins] {
+    lassign $macro_pin macro pin_name
+    set pin [get_pins $macro/$pin_name]
+    dict set macros $macro/$pin_name [list $pin [macro_registers $macro [clock_of_pin $pin]]]
+  }
+  return $macros
+}
+
+# Whether every macro clock pin keeps its lead after a change, against its error before: a pin
+# inside the window stays inside, and one outside moves at most half a picosecond further out.
+proc leads_kept {macros errors lead tolerance} {
+  dict for {name entry} $macros {
+    set before [dict get $errors $name]
+    set limit [expr {$before <= $tolerance ? $tolerance : $before + 0.5}]
+    if {[lead_error {*}$entry $lead] > $limit} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# how far a macro clock pin lies from its planned lead at the worse corner, as the clock report
+# reads it
+proc report_lead_error {pin registers lead} {
+  return [tcl::mathfunc::max {*}[lmap offset [macro_leads $pin $registers] {expr {abs($offset - $lead)}}]]
+}
+
+# Faster and slower flavours of a cell, in the order tried.
+set faster_flavours {R {L SL} L {SL}}
+set slower_flavours {SL {L R} L {R}}
+
+# The spread of one clock's register arrivals at the slow corner comes down to the bound by other
+# flavours on the clock cells above its extreme registers, faster above the latest register, then
+# slower above the earliest once the latest can move no further. Up to three cells above each
+# register are tried, leaf buffer first. A change stays where the register moves towards the rest,
+# the spread does not grow, every macro clock pin keeps its lead, and the worst setup and hold
+# slack stay at their margins or no worse than before. The tree builder balances branches in whole
+# buffers of about 35 ps, and run 69's branches ended 56 ps apart after routing. Returns the cells
+# changed and the spread left.
+proc narrow_clock_spread {clock bound setup_margin hold_margin} {
+  set registers [clock_registers $clock]
+  set macros [macro_pin_registers]
+  lassign $::env(MACRO_CLOCK_LEAD) lead_min lead_max
+  set lead [expr {($lead_min + $lead_max) / 2.0}]
+  set tolerance [expr {($lead_max - $lead_min) / 2.0}]
+  set setup_floor [expr {min([worst_slack -max], $setup_margin)}]
+  set hold_floor [expr {min([worst_slack -min], $hold_margin)}]
+  set stuck {}
+  set changed 0
+  while {1} {
+    set arrivals [lsort -real -index 1 [lmap pin $registers {list $pin [clock_arrival $pin max]}]]
+    set spread [expr {[lindex $arrivals end 1] - [lindex $arrivals 0 1]}]
+    if {$spread <= $bound} break
+
+    # the extreme register to move, late side first
+    set late [lindex $arrivals end 0]
+    set early [lindex $arrivals 0 0]
+    if {![dict exists $stuck [get_full_name $late]]} {
+      set pin $late
+      set flavours $::faster_flavours
+    } elseif {![dict exists $stuck [get_full_name $early]]} {
+      set pin $early
+      set flavours $::slower_flavours
+    } else {
+      break
+    }
+    set before [clock_arrival $pin max]
+    set errors [dict map {name entry} $macros {lead_error {*}$entry $lead}]
+
+    set moved 0
+    foreach name [clock_cells_above [sta::sta_to_db_pin $pin] 3] {
+      set current [master_of $name]
+      regexp {_(R|L|SL)$} $current -> vt
+      if {![dict exists $flavours $vt]} continue
+      foreach next [dict get $flavours $vt] {
+        replace_cell $name [flavour_of $current $next]
+        set gain [expr {$pin eq $late ? $before - [clock_arrival $pin max] : [clock_arrival $pin max] - $before}]
+        if {$gain >= 0.5 && [arrival_spread $registers] <= $spread && [leads_kept $macros $errors $lead $tolerance]
+            && [worst_slack -max] >= $setup_floor && [worst_slack -min] >= $hold_floor} {
+          set moved 1
+          incr changed
+          break
+        }
+        replace_cell $name $current
+      }
+      if {$moved} break
+    }
+    if {!$moved} {
+      dict set stuck [get_full_name $pin] 1
+    }
+  }
+  return [list $changed $spread]
+}
+
+# A macro clock pin that its chain leaves outside the window is brought in from its registers'
+# side. The leaf buffers above those registers, those that drive most of them first, take faster
+# flavours where the pin leads by too much and slower ones where it leads too little. A change
+# stays where the pin comes nearer its lead, the other pins keep theirs, the clock's spread stays
+# within the bound or no wider, and the worst setup and hold slack stay at their margins or no worse
+# than before. Run 69's bank 1 write clock read 46.5 ps ahead at SS with every cell of its chain
+# already in the slowest flavour. Returns the cells changed.
+proc move_macro_registers {macro pin_name lead tolerance bound setup_margin hold_margin} {
+  set pin [get_pins $macro/$pin_name]
+  set clock [clock_of_pin $pin]
+  set registers [macro_registers $macro $clock]
+  set all_registers [clock_registers $clock]
+  set macros [macro_pin_registers]
+  set setup_floor [expr {min([worst_slack -max], $setup_margin)}]
+  set hold_floor [expr {min([worst_slack -min], $hold_margin)}]
+
+  set leads [macro_leads $pin $registers]
+  set flavours [expr {[tcl::mathop::+ {*}$leads] / 2.0 > $lead ? $::faster_flavours : $::slower_flavours}]
+  set leaves {}
+  foreach register $registers {
+    set leaf [lindex [clock_cells_above [sta::sta_to_db_pin $register] 1] 0]
+    if {$leaf ne ""} {
+      dict incr leaves $leaf
+    }
+  }
+  set leaves [lsort -integer -decreasing -stride 2 -index 1 $leaves]
+
+  set changed 0
+  foreach {name count} $leaves {
+    if {[report_lead_error $pin $registers $lead] <= $tolerance - 2.0} break
+    set error [lead_error $pin $registers $lead]
+    set errors [dict map {other entry} $macros {lead_error {*}$entry $lead}]
+    set spread [arrival_spread $all_registers]
+    set current [master_of $name]
+    regexp {_(R|L|SL)$} $current -> vt
+    if {![dict exists $flavours $vt]} continue
+    foreach next [dict get $flavours $vt] {
+      replace_cell $name [flavour_of $current $next]
+      dict set errors $macro/$pin_name 1e9
+      if {[lead_error $pin $registers $lead] < $error - 0.3 && [leads_kept $macros $errors $lead $tolerance]
+          && [arrival_spread $all_registers] <= max($bound, $spread)
+          && [worst_slack -max] >= $setup_floor && [worst_slack -min] >= $hold_floor} {
+        incr changed
+        break
+      }
+      replace_cell $name $current
+    }
+  }
+  return $changed
 }

@@ -75,6 +75,10 @@ export CLOCK_LEAF_SLEW ?= 45
 export ROUTE_CLOCK_PIN_SLEW ?= 48
 # leaf gate branches are delayed to within this many ps of the latest group of registers
 export CLOCK_BALANCE_TOLERANCE ?= 15
+# The tree stage and the timing ECO narrow each clock's register spread to this bound (ps), read on
+# late arrivals at the slow corner. Those read 9% over the clock report's midway arrivals on run
+# 73's routed database (63.3 against 58.3 ps), and the bar is 50 ps.
+export CLOCK_SPREAD_BOUND ?= 42
 # The tree stage hangs the chains in RVT. Route repair turns them to LVT on the extracted layout,
 # from where the timing ECO moves each buffer towards RVT or SLVT.
 export MACRO_CLOCK_LEAD ?= 20 40

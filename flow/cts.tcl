@@ -64,6 +64,14 @@ foreach clock [all_clocks] {
   incr balance_buffers [balance_branches [get_full_name $clock] $::env(CLOCK_BALANCE_TOLERANCE) \
     $::env(MACRO_CLOCK_BUFFER)]
 }
+
+# Whole balance buffers leave branches up to the tolerance apart, which flavours narrow.
+source $::env(FLOW_SCRIPTS)/clock_tuning.tcl
+foreach clock [all_clocks] {
+  lassign [narrow_clock_spread [get_full_name $clock] $::env(CLOCK_SPREAD_BOUND) $::env(SETUP_MARGIN) \
+    $::env(HOLD_MARGIN)] count spread
+  puts [format "clock %s: %d cells changed, spread %.1f ps" [get_full_name $clock] $count $spread]
+}
 source $::env(FLOW_SCRIPTS)/cts_macro_clocks.tcl
 
 # port budgets again, with the macro clock buffers on the tree
@@ -71,10 +79,13 @@ read_constraints $::env(SDC_FILE)
 estimate_parasitics -placement
 
 # setup at the slow corner, then hold at the fast corner
+set tree_flavours [clock_tree_flavours]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+puts "clock tree flavours restored after setup repair [restore_clock_tree_flavours $tree_flavours]"
 set cells_before_hold [llength [$block getInsts]]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_before_hold}]
+puts "clock tree flavours restored after hold repair [restore_clock_tree_flavours $tree_flavours]"
 
 detailed_placement
 source $::env(FLOW_SCRIPTS)/mirroring.tcl

@@ -14,17 +14,22 @@ foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $::env(CONGESTION_REPORT) -verbose
 
-# electrical and timing repair on global-route parasitics
+# electrical and timing repair on global-route parasitics, the clock tree keeping its flavours
 estimate_parasitics -global_routing
+source $::env(FLOW_SCRIPTS)/clock_arrivals.tcl
+set tree_flavours [clock_tree_flavours]
 set_max_fanout $::env(MAX_FANOUT) [current_design]
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
+puts "clock tree flavours restored after design repair [restore_clock_tree_flavours $tree_flavours]"
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(CONGESTION_REPORT)
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100
+puts "clock tree flavours restored after setup repair [restore_clock_tree_flavours $tree_flavours]"
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
+puts "clock tree flavours restored after hold repair [restore_clock_tree_flavours $tree_flavours]"
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(CONGESTION_REPORT)
@@ -35,7 +40,6 @@ write_db $::env(GROUTE_DB)
 
 # reports
 estimate_parasitics -global_routing
-source $::env(FLOW_SCRIPTS)/clock_arrivals.tcl
 sta::redirect_file_begin $::env(GROUTE_TIMING)
 report_checks -path_delay max -corner slow -format full_clock_expanded -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -corner fast -format full_clock_expanded -fields {slew cap fanout} -digits 1

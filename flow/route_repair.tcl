@@ -32,9 +32,13 @@ foreach clock [all_clocks] {
 }
 
 set_max_fanout $::env(MAX_FANOUT) [current_design]
+set tree_flavours [clock_tree_flavours]
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
+puts "clock tree flavours restored after design repair [restore_clock_tree_flavours $tree_flavours]"
 set clock_slew_buffers [repair_clock_pin_slew $::env(ROUTE_CLOCK_PIN_SLEW)]
+set tree_flavours [clock_tree_flavours]
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100
+puts "clock tree flavours restored after setup repair [restore_clock_tree_flavours $tree_flavours]"
 
 # Endpoints that repair left within USEFUL_SKEW_SLACK get useful skew. The launching register's
 # clock pin moves onto a copy of its clock buffer when its own inputs keep the gain plus the setup
@@ -92,7 +96,9 @@ foreach short_path $short_paths {
 }
 if {$skew_moves} {
   detailed_placement
+  set tree_flavours [clock_tree_flavours]
   repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100
+  puts "clock tree flavours restored after setup repair [restore_clock_tree_flavours $tree_flavours]"
 }
 
 # Macro clock chains are hung again where the extracted tree has moved their pin more than
@@ -292,7 +298,9 @@ foreach net [$block getNets] {
 puts [clock_summary]
 
 set cells_before_hold [llength [[ord::get_db_block] getInsts]]
+set tree_flavours [clock_tree_flavours]
 repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN)
+puts "clock tree flavours restored after hold repair [restore_clock_tree_flavours $tree_flavours]"
 set hold_buffers [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before_hold}]
 detailed_placement
 set setup_after [worst_slack -corner slow -max]

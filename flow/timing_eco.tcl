@@ -77,6 +77,16 @@ set hold_cells [swap_path_flavours min $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_
 fresh_timing
 set hold_clock_buffers [settle_hold_by_clock_flavours $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN)]
 
+# Clock spread after the hold pass, whose clock changes take no heed of it.
+fresh_timing
+set spread_cells 0
+foreach clock [all_clocks] {
+  lassign [narrow_clock_spread [get_full_name $clock] $::env(CLOCK_SPREAD_BOUND) $::env(ECO_SETUP_MARGIN) \
+    $::env(ECO_HOLD_MARGIN)] count spread
+  puts [format "clock %s: %d cells changed, spread %.1f ps" [get_full_name $clock] $count $spread]
+  incr spread_cells $count
+}
+
 # Macro clock chains come last, since every pass above may move their registers' mean arrival.
 fresh_timing
 lassign $::env(MACRO_CLOCK_LEAD) lead_min lead_max
@@ -87,6 +97,18 @@ foreach macro_pin [macro_clock_pins] {
   puts [format "macro clock %s: %d links changed, %.1f ps from a %.0f ps lead" [join $macro_pin /] $count \
     $error $lead]
   incr macro_links $count
+}
+
+# pins that their chains leave outside the window, from their registers' side
+set tolerance [expr {($lead_max - $lead_min) / 2.0}]
+set macro_register_cells 0
+foreach macro_pin [macro_clock_pins] {
+  set pin [get_pins [join $macro_pin /]]
+  if {[report_lead_error $pin [macro_registers [lindex $macro_pin 0] [clock_of_pin $pin]] $lead] <= $tolerance} continue
+  set count [move_macro_registers {*}$macro_pin $lead $tolerance $::env(CLOCK_SPREAD_BOUND) $::env(ECO_SETUP_MARGIN) \
+    $::env(ECO_HOLD_MARGIN)]
+  puts [format "macro clock %s: %d register clock cells changed" [join $macro_pin /] $count]
+  incr macro_register_cells $count
 }
 
 # hold paths left under the margin
@@ -106,7 +128,9 @@ write_db $::env(ECO_DB)
 set report [open $::env(ECO_REPORT) w]
 puts $report [join $figures "\n"]
 puts $report "macro_clock_links_changed $macro_links"
+puts $report "macro_register_clock_cells_changed $macro_register_cells"
 puts $report "port_clock_buffers_changed $port_buffers"
+puts $report "spread_clock_cells_changed $spread_cells"
 puts $report "leakage_cells_changed $leakage_cells"
 puts $report "slew_cells_changed $slew_cells"
 puts $report "setup_cells_changed $setup_cells"
