@@ -387,8 +387,9 @@ proc repair_port_register_skew {clock tolerance} {
   return $moves
 }
 
-# buffers and gates of both clock trees, from the clock ports down
-proc clock_tree_cells {} {
+# buffers and gates of both clock trees, from the clock ports down, or the buffers above the gates
+# alone where gates is 0
+proc clock_tree_cells {{gates 1}} {
   set block [ord::get_db_block]
   set cells {}
   set frontier {}
@@ -403,7 +404,7 @@ proc clock_tree_cells {} {
       set master [[$inst getMaster] getName]
       if {[string match BUF* $master]} {
         set output Y
-      } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      } elseif {$gates && [string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
         set output GCLK
       } else {
         continue
@@ -441,4 +442,20 @@ proc restore_clock_tree_flavours {flavours} {
     }
   }
   return $restored
+}
+
+# The buffers of each clock's trunk, from its port down to the gates and the ungated registers,
+# take the SL flavour. Left in L, the route stages' timing repair gave SL to some of them and not
+# to others (run 69), and with all in L run 76 read 398.1 ps of mean insertion at global route
+# against the bar of 340 ps at sign-off, some 44 to 58 ps lower. Returns the buffers changed.
+proc hasten_clock_trunks {} {
+  set changed 0
+  foreach inst [clock_tree_cells 0] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {_SL$} $master]} {
+      replace_cell [$inst getName] [regsub {_(R|L)$} $master _SL]
+      incr changed
+    }
+  }
+  return $changed
 }

@@ -605,3 +605,15 @@ proc move_macro_registers {macro pin_name lead tolerance bound setup_margin hold
   }
   return $changed
 }
+
+# narrow_clock_spread on every clock, each clock's result printed, the cells changed returned
+proc narrow_clock_spreads {setup_margin hold_margin} {
+  set changed 0
+  foreach clock [all_clocks] {
+    lassign [narrow_clock_spread [get_full_name $clock] $::env(CLOCK_SPREAD_BOUND) $setup_margin $hold_margin] \
+      count spread
+    puts [format "clock %s: %d cells changed, spread %.1f ps" [get_full_name $clock] $count $spread]
+    incr changed $count
+  }
+  return $changed
+}

@@ -57,20 +57,13 @@ estimate_parasitics -placement
 source $::env(FLOW_SCRIPTS)/clock_arrivals.tcl
 set clock_slew_buffers [repair_clock_pin_slew $::env(CLOCK_PIN_SLEW)]
 set leaf_buffers_downsized [downsize_leaf_buffers $::env(CLOCK_LEAF_SLEW) $::env(CLOCK_LEAF_BUFFERS)]
+set trunk_buffers [hasten_clock_trunks]
 detailed_placement
 estimate_parasitics -placement
 set balance_buffers 0
 foreach clock [all_clocks] {
   incr balance_buffers [balance_branches [get_full_name $clock] $::env(CLOCK_BALANCE_TOLERANCE) \
     $::env(MACRO_CLOCK_BUFFER)]
-}
-
-# Whole balance buffers leave branches up to the tolerance apart, which flavours narrow.
-source $::env(FLOW_SCRIPTS)/clock_tuning.tcl
-foreach clock [all_clocks] {
-  lassign [narrow_clock_spread [get_full_name $clock] $::env(CLOCK_SPREAD_BOUND) $::env(SETUP_MARGIN) \
-    $::env(HOLD_MARGIN)] count spread
-  puts [format "clock %s: %d cells changed, spread %.1f ps" [get_full_name $clock] $count $spread]
 }
 source $::env(FLOW_SCRIPTS)/cts_macro_clocks.tcl
 
@@ -90,6 +83,12 @@ puts "clock tree flavours restored after hold repair [restore_clock_tree_flavour
 detailed_placement
 source $::env(FLOW_SCRIPTS)/mirroring.tcl
 puts "mirrored [mirror_cells] cells"
+
+# Whole balance buffers leave branches up to the tolerance apart, and the chains and the hold
+# buffers' moves add to it. Flavours narrow it again.
+estimate_parasitics -placement
+source $::env(FLOW_SCRIPTS)/clock_tuning.tcl
+set spread_cells [narrow_clock_spreads $::env(SETUP_MARGIN) $::env(HOLD_MARGIN)]
 global_connect
 check_placement -verbose
 
@@ -122,5 +121,7 @@ puts $report "hold_buffers $hold_buffers"
 puts $report "clock_slew_buffers $clock_slew_buffers"
 puts $report "leaf_buffers_downsized $leaf_buffers_downsized"
 puts $report "balance_buffers $balance_buffers"
+puts $report "trunk_buffers $trunk_buffers"
+puts $report "spread_clock_cells_changed $spread_cells"
 puts $report [clock_summary]
 close $report

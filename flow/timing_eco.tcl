@@ -79,13 +79,7 @@ set hold_clock_buffers [settle_hold_by_clock_flavours $::env(ECO_HOLD_MARGIN) $:
 
 # Clock spread after the hold pass, whose clock changes take no heed of it.
 fresh_timing
-set spread_cells 0
-foreach clock [all_clocks] {
-  lassign [narrow_clock_spread [get_full_name $clock] $::env(CLOCK_SPREAD_BOUND) $::env(ECO_SETUP_MARGIN) \
-    $::env(ECO_HOLD_MARGIN)] count spread
-  puts [format "clock %s: %d cells changed, spread %.1f ps" [get_full_name $clock] $count $spread]
-  incr spread_cells $count
-}
+set spread_cells [narrow_clock_spreads $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)]
 
 # Macro clock chains come last, since every pass above may move their registers' mean arrival.
 fresh_timing
