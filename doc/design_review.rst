@@ -17,9 +17,11 @@ Bench runs are named by their plusargs. Where a row names the release run, it
 is run 50, the clean run from which Release 1.2 was made, whose database the
 release run 53 signed off. Rows E1 to E5 name run 61, the clean run from
 which Release 1.3 is made. Rows G1 to G5 and F1 to F7 name run 65, the
-first layout of the retimed RTL at 833 ps, and run 69, the clean run of main's
-RTL and flow, which missed the clock tree's spread. The timing study of
-Release 1.2's layout at 833 ps is run 64.
+first layout of the retimed RTL at 833 ps, and run 69, the clean run of the
+retimed RTL, which missed the clock tree's spread. Run 78, the clean run of
+main's RTL and flow with the later tree, met the tree's budget and missed hold
+at one scan input by 4.0 ps, so no row is yet covered by a release run. The
+timing study of Release 1.2's layout at 833 ps is run 64.
 
 .. list-table::
    :header-rows: 1

@@ -8,8 +8,11 @@ synthesis on, maps RVT and LVT only in synthesis, and brings back the timing
 ECO's port hold pass. This record covers run 63, the flow at 833 ps on the
 folded RTL; run 64, the timing study of Release 1.2's layout at 833 ps; run
 65, the retimed RTL; run 66, a tree trial on run 63's placement; runs 67 to
-69, clean runs of the commits that followed; and runs 70 to 72, tree trials
-on run 69's placement. No run has yet met every bar of Release 2.0.
+69, clean runs of the commits that followed; runs 70 to 72, tree trials
+on run 69's placement; runs 73, 74, 79 and 80, trials of the timing ECO on
+routed databases; runs 76 and 77, tree trials on run 69's placement; and runs
+75 and 78, clean runs of the new tree. No run has yet met every bar of
+Release 2.0.
 
 The study of Release 1.2's layout
 ---------------------------------
@@ -410,12 +413,211 @@ clock pins came within or near their window, while table way 1 stayed 30.3 ps
 late at SS and the export queue's bank 0 clocks arrived 0.6 and 7.5 ps ahead.
 Neither run was taken past the tree stage.
 
+The spread after routing, runs 73 to 77
+---------------------------------------
+
+Run 69's groups of registers under each clock gate stood 56 ps apart on its
+final database, from trie level 6's read stage at 331.6 ps to the export
+queue's counters at 387.8 ps, read on late arrivals at SS. Two causes add up.
+The tree stage balances branches in whole buffers of about 35 ps and leaves
+each within its 15 ps tolerance of the latest, so groups start up to 30 ps
+apart. Then setup repair in the global route stage gave the SL flavour to the
+root buffer, the first branch buffer and the eastern second-level buffer, and
+left the southern one in L. The eastern groups arrived 22 to 31 ps earlier and
+the western ones 11 ps, and the spread on placement parasitics grew from 50.6
+ps at the tree stage to 59.3 ps at global route.
+
+Run 73 added a pass to the timing ECO on run 69's route repair database that
+narrows each clock's register spread by other flavours on the clock cells
+above its extreme registers. Its first form took the flavours in the wrong
+order of speed, ran before the hold passes and had no guard on the macro
+clock leads. It read 58.3 ps of spread, but trie level 2's macro clock fell to
+10.9 ps ahead at SS. Run 74 corrected the order, moved the pass after the hold
+passes, kept every macro clock pin within its window, and added a pass that
+brings a pin left outside its window in from its registers' side. Bank 1's
+write clock had both chain buffers and its gate in RVT already, so no flavour
+of its own chain could delay it. Run 74 read 54.8 ps of spread and bank 1's
+write clock 42.4 ps ahead at SS, still outside. The macro guard stopped most
+of the narrowing at 57.9 ps on late arrivals.
+
+The flow now reads each tree cell's flavour before every timing repair after
+the tree stage and puts it back after the repair. Run 76 built the tree and
+the global route again on run 69's placement with that change alone. Setup
+repair swapped four tree cells, which went back, and the spread at global
+route was 49.3 ps, but the mean insertion rose to 398.1 ps, since the SL root
+buffers of run 69 had taken some 18 ps off every register. Its global route
+stage also read setup -11.2 ps, where run 75's, on the same tree with one
+leaf buffer in another flavour, read +23.1 ps. Run 77 therefore
+gives every buffer of each clock's trunk, from the port down to the gates and
+the ungated registers, the SL flavour at the tree stage, before the branches
+are balanced, and narrows the spread again at the end of the tree stage. Its
+43 trunk buffers are 0.1% of the cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change on run 69's placement
+     - Tree stage mean (ps)
+     - Tree stage spread (ps)
+     - Global route mean (ps)
+     - Global route spread (ps)
+   * - 69
+     - none
+     - 396.3
+     - 50.6
+     - 380.4
+     - 59.3
+   * - 76
+     - tree flavours put back after repair
+     - 396.3
+     - 50.6
+     - 398.1
+     - 49.3
+   * - 77
+     - as run 76, trunk in SL, spread narrowed at the tree stage
+     - 369.6
+     - 45.8
+     - 371.2
+     - 46.3
+
+The figures are late arrivals of ``clk``'s registers at SS on placement
+parasitics, read by a scratch script outside the repository. The spread
+reads about 9% over the clock report's midway arrivals, 63.3 against 58.3 ps
+on run 73's final database. Run 77's tree stage read its own spread as
+40.9 ps at its end, under the bound of 42 ps, so it changed no cell, while a
+fresh reading of the database it wrote gives 45.8 ps. The cause of the
+difference was not found. Run 77's global route stage put back no flavours,
+and its setup at global route was +24.2 ps against run 69's +13.6.
+
+Run 75, a clean run of the commit with the ECO pass and the flavours put back
+but no SL trunk, was stopped in detailed routing once run 76 had shown its
+insertion.
+
+Run 78, the clean run of the new tree
+-------------------------------------
+
+Run 78 is ``make signoff`` of 1067f4b on a clean clone with empty ``build/``
+and ``HOME``. Its tree stage database equals run 77's (8920ca7d), and its
+final DEF equals run 77's (e2aec9f9), though the databases from global route
+on differ in their checksums, as before. The tree now meets its budget, and
+hold at one input port and two macro clock windows miss.
+
+Signoff gave SIGNOFF FAIL for both ``reedling_tma`` and ``reedling_tma-fast``
+with 26 checks passed and one failed, slack, on a single endpoint: hold at FF
+-4.0 ps in func and in shift, from ``scan_in[10]`` to the scan input of
+``trie_sram_write_data[793]``. Every other figure read as below. The own
+checks gave gated flops, power ratios, four-state reset, scan shift, SLVT
+share and SRAM enables PASS, and ``make report-clocks`` FAIL on two macro
+clock windows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 69
+     - Run 78
+   * - Setup at SS, fast grade (833 ps)
+     - +22.0 ps
+     - +25.5 ps
+   * - Setup at SS, standard grade (909 ps)
+     - +95.7 ps
+     - +99.2 ps
+   * - Hold at FF, func and shift
+     - +8.1 ps
+     - -4.0 ps
+   * - Insertion of ``clk`` at SS, mean and spread
+     - 338.2 and 62.7 ps
+     - 328.6 and 38.8 ps
+   * - Macro clock pins outside 20 to 40 ps
+     - bank 1's write clock, 46.5 ps at SS
+     - table way 1, 50.5 ps at SS, and trie level 2, 14.5 ps at SS
+   * - Port register skew on ``clk``
+     - 26.0 ps
+     - 24.0 ps
+   * - Worst slew at SS
+     - 299.9 ps
+     - 282.5 ps
+   * - Static IR drop on VDD, standard and fast
+     - 0.99% and 1.08%
+     - 0.98% and 1.07%
+   * - Standard cell power at full load, standard and fast
+     - 11.379 and 12.399 mW
+     - 11.503 and 12.532 mW
+   * - Clock network at full load, standard grade
+     - 3.810 mW
+     - 3.918 mW
+   * - Idle and quarter load of full load, standard grade
+     - 10.0% and 37.2%
+     - 10.8% and 37.8%
+   * - SLVT share
+     - 1.30%
+     - 1.55%
+   * - Hold buffers by stage log
+     - 719, 803 and 114
+     - 690, 836 and 27
+   * - Placed cells
+     - 31,872
+     - 31,760
+
+The timing study at 833 ps found no endpoint under +10 ps, with class a at
++29.5 ps, b at +25.5 ps, d at +38.9 ps, c and e with none under +60 ps, the
+partial counts at +29.0 ps and the ingress entries' hold at +24.3 ps. The
+stage databases are 5_place 9e600f3d, 6_1_cts 8920ca7d, 6_2_groute facea9b6,
+6_3_route e5b7d7a3, 6_4_repair 951119a9, 6_5_eco 16911dac and 6_final
+6a32d371, with the final DEF e2aec9f9 and netlist b2ee3251. ``make views``
+wrote every view and read each back, the func and func_fast netlists at FF
+with the same -4.0 ps of hold.
+
+The hold miss is a scan input. ``scan_in[10]`` reaches the scan input of
+``trie_sram_write_data[793]``, the first flop of chain 10, through one input
+buffer. That flop sits in trie level 1's read group, the latest branch, whose
+clock passes ``wire5214`` and ``clkbuf_leaf_4``, 51.3 ps for one stage at FF.
+Route repair's hold repair read +10.2 ps of hold on its estimate of the wires
+of the chains that it had hung again, and the extracted reroute read -11.8 ps,
+against run 69's +10.1 and +5.6 ps. Route repair hung trie levels 1 and 2's
+chains again from the net under ``wire5214``, through four and six buffers,
+and the cause of the 22 ps is most likely their load on that net once routed,
+which the hold repair does not see. This was not tested. The timing ECO took
+the path to -5.5 ps on its own reading and could take it no further, since the
+capture flop also feeds trie level 2's SRAM, whose clock was already outside
+its window on the short side, and an earlier capture clock moves it further
+out.
+
+The two windows are table way 1, 50.5 ps ahead at SS, and trie level 2, 14.5
+ps ahead at SS. Way 1's chain of two buffers and its gate are all RVT, and its
+tap buffer also feeds way 0's chain. Trie level 2's six chain buffers are all
+SLVT, and its gate, the seventh cell of the chain, lies beyond the six that
+the ECO's search tries.
+
+Runs 79 and 80 tried three ECO changes on run 77's route repair database,
+which gives the same layout as run 78's: the chain cells past the sixth set
+first, the chain pass run once more before the hold passes, and the tap buffer
+moved the other way before the registers. Neither brought a window in or
+the hold path up. Trie level 2's gate kept RVT and way 1's tap kept SLVT, since each trial
+brought the design's worst hold slack, -6.9 ps at the time, lower by a few
+hundredths of a picosecond, or took way 0 out of its window. The final reading
+was hold -6.9 ps, way 1 50.5 ps and trie level 2 15.7 ps, so the changes are
+not in the flow.
+
 What failed or went unchecked
 -----------------------------
 
 - No run has met every bar, so Release 2.0 is not made. Run 65 met every bar
   measured but its four-state reset check could not run. Run 69, with the
-  check's fix, missed the tree's spread and one macro clock window.
+  check's fix, missed the tree's spread and one macro clock window. Run 78
+  met the tree's budget and missed hold at ``scan_in[10]`` and two macro
+  clock windows.
+- The cause of run 78's hold miss, route repair's chains hung again under
+  the late branch's trunk net, is inferred from the stage figures and was not
+  tested.
+- The tree stage's own reading of the spread at its end (40.9 ps in run 77)
+  differs from a fresh reading of the database that it wrote (45.8 ps). The
+  cause was not found.
+- The timing ECO's search of a chain's flavours stops at six cells, and a
+  pin whose chain is already at the end of its flavour range can be moved
+  only through registers or a tap shared with other pins, which the guards
+  refuse where any other pin or the worst hold slack would suffer.
 - The root tree over the clock gates is laid out by the tree builder from the
   gates' positions, and it varies with them. Run 71's removal of the macro
   gates from it is not usable until the macro chains get taps of their own.

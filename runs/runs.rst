@@ -899,3 +899,99 @@ the placed standard cells without taps and filler.
      - not run
      - 28,665 at placement, as run 69
      - The fast grade on a new base
+   * - 73
+     - 29b93ab with the first form of the ECO's spread pass, on run 69's route repair database
+     - timing ECO, finish, clock report (two macro windows outside)
+     - +17.5 (flow)
+     - 0.0
+     - +8.1 (flow)
+     - as run 69; clock report 331.8 mean, 58.3 spread
+     - as run 69
+     - as run 69
+     - not run
+     - 31,872
+     - The fast grade on a new base
+   * - 74
+     - f464bad's timing ECO on run 69's route repair database
+     - timing ECO, finish, clock report (bank 1's write clock 42.4 ps ahead)
+     - +17.7 (flow)
+     - 0.0
+     - +8.1 (flow)
+     - as run 69; clock report 337.9 mean, 54.8 spread
+     - as run 69
+     - as run 69
+     - not run
+     - 31,872
+     - The fast grade on a new base
+   * - 75
+     - f464bad, clean clone
+     - detailed route, stopped
+     - +23.1 (global route)
+     - 0.0
+     - +2.9
+     - 396.3
+     - 719 at the tree stage, 753 at global route
+     - 0
+     - not run
+     - not read
+     - The fast grade on a new base
+   * - 76
+     - f464bad without the tree stage's spread pass, run 69's placement
+     - global route
+     - -11.2
+     - -20.6
+     - +9.0
+     - 396.3
+     - 719 at the tree stage, 1,151 at global route
+     - 0
+     - not run
+     - not read
+     - The fast grade on a new base
+   * - 77
+     - 1067f4b, run 69's placement
+     - finish, clock report (two macro windows outside)
+     - +25.5 (flow)
+     - 0.0
+     - -6.0 (flow)
+     - 369.5; clock report 328.6 mean, 38.8 spread
+     - 690 at the tree stage, 836 at global route, 27 at route repair
+     - 0
+     - 0 (router)
+     - 31,760
+     - The fast grade on a new base
+   * - 78
+     - 1067f4b, clean clone
+     - GDS, both sign-offs (SIGNOFF FAIL, hold), own checks (clock report FAIL on two macro windows), reports, views
+     - +25.5 fast, +99.2 standard (signoff, func)
+     - 0.0
+     - -4.0 (signoff)
+     - 369.5; clock report 328.6 mean, 38.8 spread
+     - 690 at the tree stage, 836 at global route, 27 at route repair
+     - 0
+     - 0 (signoff DRC and routing)
+     - 31,760
+     - The fast grade on a new base
+   * - 79
+     - run 77's route repair database with chain cells past the sixth and a second chain pass in the timing ECO
+     - timing ECO, finish, clock report (two macro windows outside)
+     - +24.0 (flow)
+     - 0.0
+     - -6.9 (flow)
+     - as run 77; clock report 329.9 mean, 37.4 spread
+     - as run 77
+     - as run 77
+     - not run
+     - 31,760
+     - The fast grade on a new base
+   * - 80
+     - as run 79 with the tap buffer tried before the registers
+     - timing ECO, finish, clock report (two macro windows outside)
+     - +24.0 (flow)
+     - 0.0
+     - -6.9 (flow)
+     - as run 79
+     - as run 77
+     - as run 77
+     - not run
+     - 31,760
+     - The fast grade on a new base
