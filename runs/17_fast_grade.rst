@@ -11,8 +11,8 @@ folded RTL; run 64, the timing study of Release 1.2's layout at 833 ps; run
 69, clean runs of the commits that followed; runs 70 to 72, tree trials
 on run 69's placement; runs 73, 74, 79 and 80, trials of the timing ECO on
 routed databases; runs 76 and 77, tree trials on run 69's placement; and runs
-75 and 78, clean runs of the new tree. No run has yet met every bar of
-Release 2.0.
+75 and 78, clean runs of the new tree; and run 81, route repair without
+chains hung again. No run has yet met every bar of Release 2.0.
 
 The study of Release 1.2's layout
 ---------------------------------
@@ -433,10 +433,10 @@ above its extreme registers. Its first form took the flavours in the wrong
 order of speed, ran before the hold passes and had no guard on the macro
 clock leads. It read 58.3 ps of spread, but trie level 2's macro clock fell to
 10.9 ps ahead at SS. Run 74 corrected the order, moved the pass after the hold
-passes, kept every macro clock pin within its window, and added a pass that
-brings a pin left outside its window in from its registers' side. Bank 1's
-write clock had both chain buffers and its gate in RVT already, so no flavour
-of its own chain could delay it. Run 74 read 54.8 ps of spread and bank 1's
+passes, kept each macro clock pin that was inside its window there, and added
+a pass that brings a pin left outside its window in from its registers' side.
+Bank 1's write clock had both chain buffers and its gate in RVT already, so no
+flavour of its own chain could delay it. Run 74 read 54.8 ps of spread and bank 1's
 write clock 42.4 ps ahead at SS, still outside. The macro guard stopped most
 of the narrowing at 57.9 ps on late arrivals.
 
@@ -600,6 +600,19 @@ hundredths of a picosecond, or took way 0 out of its window. The final reading
 was hold -6.9 ps, way 1 50.5 ps and trie level 2 15.7 ps, so the changes are
 not in the flow.
 
+Run 81 tested the cause of the hold miss. It ran route repair and the later
+stages of 1067f4b again on run 77's routed database with
+``MACRO_CLOCK_REHANG_TOLERANCE`` at 100 ps, so that no chain was hung again.
+Route repair's estimate read +10.2 ps of hold as before, and the extracted
+reroute +5.2 ps in place of -11.8 ps. After the timing ECO the flow read hold
++8.3 ps and setup +15.7 ps at 833 ps, and the clock report 328.7 ps of mean
+insertion and 37.9 ps of spread at SS. Four macro clock pins then lay outside
+their window, table ways 1 and 2 at 43.8 and 52.7 ps at SS and trie levels 1
+and 2 at 19.5 and 41.6 ps at FF. Hanging chains again in route repair thus
+brings pins into their windows at the cost of hold on the branch whose
+trunk net takes them, which route repair's hold repair does not see before
+the reroute. Run 81 was not signed off.
+
 What failed or went unchecked
 -----------------------------
 
@@ -608,9 +621,9 @@ What failed or went unchecked
   check's fix, missed the tree's spread and one macro clock window. Run 78
   met the tree's budget and missed hold at ``scan_in[10]`` and two macro
   clock windows.
-- The cause of run 78's hold miss, route repair's chains hung again under
-  the late branch's trunk net, is inferred from the stage figures and was not
-  tested.
+- Run 81 ties run 78's hold miss to route repair's chains hung again, and
+  the load on the trunk net named as its cause is inferred from the stage
+  figures, not measured.
 - The tree stage's own reading of the spread at its end (40.9 ps in run 77)
   differs from a fresh reading of the database that it wrote (45.8 ps). The
   cause was not found.

@@ -995,3 +995,15 @@ the placed standard cells without taps and filler.
      - not run
      - 31,760
      - The fast grade on a new base
+   * - 81
+     - 1067f4b with ``MACRO_CLOCK_REHANG_TOLERANCE`` 100, run 77's routed database
+     - route repair, timing ECO, finish, clock report (four macro windows outside)
+     - +15.7 (flow)
+     - 0.0
+     - +8.3 (flow)
+     - as run 77; clock report 328.7 mean, 37.9 spread
+     - 690 at the tree stage, 836 at global route, 22 at route repair
+     - as run 77
+     - 0 (router)
+     - 31,747
+     - The fast grade on a new base
