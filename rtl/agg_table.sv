@@ -19,12 +19,14 @@ module agg_table
   output logic [127:0] drain_word,
   output logic         clear_busy,
   output logic         drain_busy,
-  output logic         epoch,
+  output logic         status_busy,
+  output logic         status_epoch,
   output logic [7:0]   walker_set,
   output logic         spill_event,
   output logic         overflow_event,
   output logic         saturate_event,
   output logic         overrun_event,
+  output logic         overrun_next,
   output logic         marker_event
 );
 
@@ -79,6 +81,7 @@ module agg_table
 
   // walker
   logic            walker_busy;
+  logic            epoch;
   logic [WAYS-1:0] walker_read;
   logic [WAYS-1:0] walker_clear;
   logic [WAYS-1:0] walker_visit;
@@ -544,7 +547,10 @@ module agg_table
     .walker_set        (walker_set),
     .clear_busy        (clear_busy),
     .drain_busy        (drain_busy),
+    .status_busy       (status_busy),
+    .status_epoch      (status_epoch),
     .overrun_event     (overrun_event),
+    .overrun_next      (overrun_next),
     .marker_event      (marker_event)
   );
 

@@ -28,7 +28,10 @@ module agg_walker
   output logic [7:0]      walker_set,
   output logic            clear_busy,
   output logic            drain_busy,
+  output logic            status_busy,
+  output logic            status_epoch,
   output logic            overrun_event,
+  output logic            overrun_next,
   output logic            marker_event
 );
 
@@ -133,6 +136,16 @@ module agg_walker
   assign running = start_pending | (state != WALK_IDLE);
   assign drain_busy = start_seen | running;
   assign overrun_event = start_seen & running;
+
+  // A register read takes effect when its packet leaves the input buffer, but
+  // a written start reaches the walker two edges after that. The status read
+  // therefore shows a start still in drain_start or start_seen as a running
+  // drain with the epoch that it will flip to, unless the start will be held
+  // behind a running drain. overrun_next marks a start in drain_start that the
+  // next edge holds as an overrun, so that the count read can include it.
+  assign status_busy = drain_busy | drain_start;
+  assign status_epoch = epoch ^ ((start_pending & (state == WALK_IDLE)) | ((start_seen | drain_start) & ~running));
+  assign overrun_next = drain_start & (start_seen | (running & ~(marker_event & ~start_held)));
 
   // walker sequence
   // The next state is formed once and loaded into the state register and two

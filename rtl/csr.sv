@@ -18,7 +18,8 @@ module csr
   output logic        drain_start,
 
   input  logic        drain_busy,
-  input  logic        table_epoch,
+  input  logic        status_busy,
+  input  logic        status_epoch,
   input  logic [7:0]  walker_set,
   input  logic        host_down,
   input  logic        clear_busy,
@@ -31,6 +32,7 @@ module csr
   input  logic        overflow_event,
   input  logic        saturate_event,
   input  logic        overrun_event,
+  input  logic        overrun_next,
   input  logic        marker_event,
   input  logic        discard_drain_event,
   input  logic        discard_spill_event,
@@ -311,6 +313,14 @@ module csr
     assign counter[k] = count;
   end
 
+  // An overrun reaches its counter up to three edges after the start that
+  // caused it, so the read adds the overruns still on their way.
+  logic [1:0]  overrun_coming;
+  logic [31:0] overrun_count_read;
+
+  assign overrun_coming = 2'(count_event[6]) + 2'(overrun_event) + 2'(overrun_next);
+  assign overrun_count_read = counter[6] + 32'(overrun_coming);
+
   // register read
   always_comb begin
     register_read_data = '0;
@@ -322,8 +332,8 @@ module csr
       REG_TIMESTAMP: register_read_data[23:0] = timestamp;
       REG_WRITE_HIGH: register_read_data = write_high;
       REG_STATUS: begin
-        register_read_data[0] = drain_busy;
-        register_read_data[1] = table_epoch;
+        register_read_data[0] = status_busy;
+        register_read_data[1] = status_epoch;
         register_read_data[15:8] = walker_set;
         register_read_data[16] = host_down;
         register_read_data[17] = clear_busy;
@@ -332,7 +342,7 @@ module csr
       default: begin
         for (int k = 0; k < COUNTERS; k++) begin
           if (register_index == REG_DESCRIPTOR_COUNT + 8'(k)) begin
-            register_read_data[31:0] = counter[k];
+            register_read_data[31:0] = (k == 6) ? overrun_count_read : counter[k];
           end
         end
       end

@@ -174,12 +174,14 @@ module reedling_tma
   logic [23:0]  timestamp;
   logic         drain_start;
   logic         drain_busy;
-  logic         table_epoch;
+  logic         status_busy;
+  logic         status_epoch;
   logic [7:0]   walker_set;
   logic         spill_event;
   logic         overflow_event;
   logic         saturate_event;
   logic         overrun_event;
+  logic         overrun_next;
   logic         marker_event;
 
   agg_table #(
@@ -201,12 +203,14 @@ module reedling_tma
     .drain_word    (drain_word),
     .clear_busy    (clear_busy),
     .drain_busy    (drain_busy),
-    .epoch         (table_epoch),
+    .status_busy   (status_busy),
+    .status_epoch  (status_epoch),
     .walker_set    (walker_set),
     .spill_event   (spill_event),
     .overflow_event(overflow_event),
     .saturate_event(saturate_event),
     .overrun_event (overrun_event),
+    .overrun_next  (overrun_next),
     .marker_event  (marker_event)
   );
 
@@ -296,7 +300,8 @@ module reedling_tma
     .timestamp             (timestamp),
     .drain_start           (drain_start),
     .drain_busy            (drain_busy),
-    .table_epoch           (table_epoch),
+    .status_busy           (status_busy),
+    .status_epoch          (status_epoch),
     .walker_set            (walker_set),
     .host_down             (host_down),
     .clear_busy            (clear_busy),
@@ -308,6 +313,7 @@ module reedling_tma
     .overflow_event        (overflow_event),
     .saturate_event        (saturate_event),
     .overrun_event         (overrun_event),
+    .overrun_next          (overrun_next),
     .marker_event          (marker_event),
     .discard_drain_event   (discard_drain_event),
     .discard_spill_event   (discard_spill_event),

@@ -1741,6 +1741,35 @@ module reedling_tma_tb;
       wait_export_idle();
     endtask
 
+    // A register read takes effect when it leaves the input buffer, so a status
+    // read behind the write that starts a drain shows the drain running and the
+    // flipped epoch, at every spacing.
+    static task automatic status_behind_start();
+      logic [15:0] tag;
+      logic [127:0] word;
+      longint cycle;
+      logic [63:0] previous;
+      longint target;
+      packet_item_t item;
+      for (int gap = 0; gap < 8; gap++) begin
+        wait_drain_idle();
+        wait_export_idle();
+        read_register(REG_STATUS, previous);
+        target = markers + 1;
+        push_start_drain();
+        tag = push_read(SPACE_REGISTER, {8'd0, REG_STATUS}, EXPECT_AUTO, '0, '0);
+        item = packet_queue.pop_back();
+        item.gap = gap;
+        packet_queue.push_back(item);
+        wait_response(tag, word, cycle);
+        if (!word[0] || word[1] == previous[1]) begin
+          fail($sformatf("status reads %06h with %0d idle cycles behind the write that starts a drain, %06h before it",
+                         word[23:0], gap, previous[23:0]));
+        end
+        wait_markers(target, 100000, "drain with a status read behind its start");
+      end
+    endtask
+
     // Table writes to way 0 in every slot keep the walker waiting for that way.
     // A configuration write is never turned into a spill, so the walker only
     // goes on once the writes stop.
@@ -1875,6 +1904,7 @@ module reedling_tma_tb;
       drain_behind_table_writes();
       table_write_under_offer(20);
       final_drain();
+      status_behind_start();
       check_counters(0, 3, 1'b0);
     endtask
 
