@@ -237,13 +237,16 @@ module csr
 
   // The interval timer counts ticks since the last marker while no drain
   // runs. After it fires it holds until the marker, because drain_busy rises
-  // a few cycles later and ticks can be one cycle apart.
+  // a few cycles later and ticks can be one cycle apart. A start still in
+  // drain_start also stops it, and so does the cycle that clears the count
+  // at a marker, so that the timer never starts a drain behind a written start
+  // or from the count of before the drain.
   logic [23:0] interval_count;
   logic [24:0] interval_next;
   logic        timer_counting;
   logic        interval_clk;
 
-  assign timer_counting = tick & ~drain_busy & ~timer_held;
+  assign timer_counting = tick & ~drain_busy & ~drain_start & ~marker_seen & ~timer_held;
   assign interval_next = {1'b0, interval_count} + 25'd1;
   assign timer_due = timer_counting & (drain_interval != '0) & (interval_next >= {1'b0, drain_interval});
 
