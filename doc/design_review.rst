@@ -73,8 +73,9 @@ timing study of Release 1.2's layout at 833 ps is run 64.
      - The interval timer starts a drain during a drain. The epoch flips back
        and entries are counted twice or lost.
      - serious
-     - A start during a drain is held until the marker and counted as an
-       overrun. The interval counts from the marker.
+     - A written start during a drain is held until the marker and counted
+       as an overrun. The timer counts only while no drain runs and restarts
+       at each marker, so it never starts a drain during one.
      - ``test=drain_race``
    * - 7
      - ``rst_n`` falls just after an edge and ``desc_ready`` stays high for two

@@ -332,7 +332,7 @@ Clocks
 
 The two clocks are asynchronous. They meet only in the export queue, whose Gray
 pointers and forwarded reset and stop flags cross through two-flop
-synchronizers, with each crossing path held to 900 ps. In shift mode both run
+synchronizers, with each crossing path held to 830 ps. In shift mode both run
 at 10 ns. Each clock pin drives one root buffer (``BUFx16f_ASAP7_75t_L``)
 beside it, from which the block's own tree, gates and macro clock chains are
 built, as the specification's "Floorplan and clocks" describes.
@@ -392,7 +392,7 @@ for the far domain's two-flop synchronizer to catch it at either clock
 
 With both resets low together, both effects apply. In scan shift the
 synchronized resets are held inactive. The constraints bound reset assertion to
-900 ps from either pin and do not time removal at the synchronizers, since their
+830 ps from either pin and do not time removal at the synchronizers, since their
 second flop retimes the release.
 
 Scan

@@ -175,13 +175,17 @@ address bit outside the fields above, or with a way of ``WAYS`` or more, is
 accepted, has no effect and is counted in ``bad_packet_count``. A read of such
 an address still returns a response, with status 1 and an all-zero data word.
 
-Packets leave a two-entry input buffer in stream order, one every two core
-cycles. A configuration read leaves it only once two export queue words are
-reserved for its response, and until then the packets behind it wait, so the
-port takes at most one packet beyond a waiting read. Register writes and reads
-take effect when the packet leaves the buffer. Memory writes and reads take
-effect when the packet reaches the memory, in stream order with the descriptors
-around it (see `Ordering`_).
+Packets leave a two-entry input buffer in stream order. Core cycles pair into
+slots of two, which follow one another from reset, and ``desc_ready`` first
+rises after ``rst_n`` in the second cycle of a slot. At most one packet leaves the
+buffer in each slot. A packet taken at the port leaves in the slot after the
+packet ahead of it, or, taken into an empty buffer, in the first slot that
+starts after the edge that took it. A configuration read leaves it only once
+two export queue words are reserved for its response, and until then the
+packets behind it wait, so the port takes at most one packet beyond a waiting
+read. Register writes and reads take effect when the packet leaves the buffer.
+Memory writes and reads take effect when the packet reaches the memory, in
+stream order with the descriptors around it (see `Ordering`_).
 
 Trie
 ----
@@ -266,20 +270,23 @@ the table, an exported entry record, or a spill record. The descriptor's key is
 looked for among the set's live entries. On a hit, the entry's byte count grows
 by the length, its packet count by one, and its last-seen time becomes the
 current ``timestamp``. On a miss, the descriptor takes a free way of the set and
-starts a new entry with a packet count of 1 and the current epoch. When several
-ways are free, a rotating pointer picks the first free way at or after it, and
-then moves one past the way taken. On a miss to a set with no free way, the
-descriptor leaves as a one-packet spill record. A key held in two ways of one
-set, which only configuration writes can make, hits in the lower way.
+starts a new entry with a packet count of 1 and the current epoch. The way
+taken is the first free way at or after a rotating pointer. One pointer serves
+the whole table. It is at way 0 after ``rst_n`` and moves one past the way
+taken at every new entry, also when only one way is free. On a miss to a set
+with no free way, the descriptor leaves as a one-packet spill record. A key
+held in two ways of one set, which only configuration writes can make, hits in
+the lower way.
 
 An update that would carry a count past its largest value exports the entry as
-an overflow record and restarts it from this packet (packet count 1, byte count
-the length), the entry keeping its epoch. When the export queue has no room
-for the record, the entry saturates instead. Each count that would pass its
-largest value stays at it, the saturated bit is set, and ``saturate_count``
-grows by one. With no overflow at all, a drain interval of 0.2 s or less is safe
-at the full rate of 550 million descriptors a second: a single key wraps its
-byte count in 0.22 s at 9000-byte packets, and its packet count in 0.49 s.
+an overflow record, restarts it from this packet (packet count 1, byte count
+the length) and clears its saturated bit, the entry keeping its epoch. When the
+export queue has no room for the record, the entry saturates instead. Each
+count that would pass its largest value stays at it, the saturated bit is set,
+and ``saturate_count`` grows by one. With no overflow at all, a drain interval
+of 0.2 s or less is safe at the full rate of 550 million descriptors a second:
+a single key wraps its byte count in 0.22 s at 9000-byte packets, and its
+packet count in 0.49 s.
 
 After ``rst_n`` ends, the block writes every entry to zero (the clear walk)
 before it raises ``desc_ready``. This takes 260 core cycles or less. The walker
@@ -290,11 +297,13 @@ Drain
 
 A drain exports every entry that was in the table when it started and then
 sends a marker. Writing 1 to ``control`` bit 1 starts a drain, and so does the
-interval timer, ``drain_interval`` ticks of ``timestamp`` after the last
-marker (or after reset), when ``drain_interval`` is not zero. A start during a drain is held
+interval timer when ``drain_interval`` is not zero. The timer counts ticks of
+``timestamp`` only while no drain runs, restarts from zero at reset and at each
+marker, and starts a drain when its count reaches ``drain_interval``, so it
+never starts a drain while one runs. A written start during a drain is held
 until that drain's marker, then starts the next drain, and adds one to
-``drain_overrun_count``. Several held starts make one drain, and each adds one
-to the count.
+``drain_overrun_count``, which therefore counts written starts alone. Several
+held starts make one drain, and each adds one to the count.
 
 A start flips the table epoch. Entries of the other epoch are old. The walker
 then visits the sets from 0 to 255. It exports each old entry of the set as a
@@ -404,11 +413,12 @@ then drain records, then markers. Two read response words are reserved in the
 queue before a configuration read is accepted, so a read can hold
 ``desc_ready`` low, and a response is never dropped. Drain records and markers
 enter the queue only while at least 16 words that no response has reserved stay
-free, so a drain never crowds out spills. A spill or overflow record that finds
-no unreserved free word is lost. A lost spill adds one to ``spill_drop_count``.
-An overflow record is made only when room is certain, so none is lost. Spill
-records made in consecutive slots share one word. A spill record whose next slot
-brings none is sent alone.
+free, as each is admitted only with at least 20 such words free, so in a
+stalled queue they stop with 19 such words free and a drain never crowds out
+spills. A spill or overflow record that finds no unreserved free word is lost.
+A lost spill adds one to ``spill_drop_count``. An overflow record is made only
+when room is certain, so none is lost. Spill records made in consecutive slots
+share one word. A spill record whose next slot brings none is sent alone.
 
 Registers
 ---------
@@ -440,7 +450,9 @@ are 32 bits, count up from zero, and wrap.
      - ``drain_interval``
      - RW
      - Bits 23:0. Timestamp ticks from a marker to the next automatic start.
-       0 turns the timer off.
+       0 turns the timer off, though its 24-bit count still runs and wraps.
+       A value written at or below the ticks already counted since the last
+       marker starts a drain at the next tick that no drain is running.
    * - 0x03
      - ``time_prescale``
      - RW
@@ -591,8 +603,8 @@ is emptied, so words that the host has not taken are lost. Trie words are kept.
 core cycles after ``rst_n`` rises. ``export_valid`` falls within four
 ``host_clk`` cycles after ``rst_n`` falls, so that it is low at the fourth
 rising edge of ``host_clk`` after ``rst_n`` falls. A word offered in those four cycles
-may have been made before the reset, and every word offered after
-``export_valid`` has fallen was made after it.
+may have been made before the reset, and every word offered from the fourth
+rising edge on was made after it.
 
 ``host_rst_n`` resets the host clock domain. ``export_valid`` falls at once. The
 queue is emptied, and words that the host has not taken are lost. The trie and
