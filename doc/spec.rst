@@ -354,7 +354,19 @@ Registers
 timestamp prescaler runs on the ungated clock. ``drain_start`` pulses for one
 cycle on a write of 1 to ``control`` bit 1, and when the interval timer, counted
 in timestamp ticks from the last ``marker_event``, reaches ``drain_interval``.
-The timer is stopped while ``drain_busy`` is high.
+The timer is stopped while ``drain_busy`` or ``drain_start`` is high and in the
+cycle after a marker, in which its count is cleared.
+
+A start reaches the walker's ``start_seen`` two edges after its write leaves
+the input buffer, and the epoch flips one or two edges later. A read in the
+slots between must still show the write's effect, so ``status`` bits 0 and 1
+come from the walker's ``status_busy`` and ``status_epoch``. These count a
+start in ``drain_start`` or ``start_seen`` as a running drain and give the
+epoch after its flip, except for a start that the walker will hold behind a
+running drain, which shows no flip until that drain's marker has been taken.
+For the same reason the read of ``drain_overrun_count`` adds the overruns still
+on their way: one in ``count_event[6]``, one in ``overrun_event``, and one for
+a start in ``drain_start`` that the next edge holds (``overrun_next``).
 
 Events and register writes reach the registers through one cycle of flops.
 ``count_event`` holds each counter's event and ``control_load`` a write of
