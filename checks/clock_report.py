@@ -82,7 +82,7 @@ def read_report(mode, corner):
         return None, ["no report written"]
     with open(report) as report_file:
         lines = report_file.read().splitlines()
-    tables = {"insertion": {}, "port": {}, "macro": {}}
+    tables = {"insertion": {}, "port": {}, "macro": {}, "clocked": ""}
     problems = [line[len("error: "):] for line in lines if line.startswith("error: ")]
     if lines[-1:] != ["end of report"]:
         problems.append("the report is cut short")
@@ -94,6 +94,8 @@ def read_report(mode, corner):
             section = "port"
         elif line.startswith("macro clock pins"):
             section = "macro"
+        elif line.startswith("clocked registers and macros: "):
+            tables["clocked"] = line.split(": ", 1)[1]
         elif not line.strip():
             section = None
         elif section and not line.startswith(("clock ", "pin ")):
@@ -120,6 +122,7 @@ with ThreadPoolExecutor(max_workers=max(1, arguments.jobs)) as pool:
     stopped = dict(zip(sessions, pool.map(lambda pair: session(*pair), sessions)))
 
 rows = []
+clocked = []
 problems = []
 violations = []
 for mode, corner in sessions:
@@ -129,6 +132,7 @@ for mode, corner in sessions:
     problems += [f"{mode} {corner}: {problem}" for problem in found]
     if tables is None:
         continue
+    clocked.append(f"{mode} {corner}: {tables['clocked']} registers and macros clocked")
     for clock, (registers, least, mean, most, spread) in tables["insertion"].items():
         row = [mode, corner, clock, str(registers)] + [f"{value:.1f}" for value in (least, mean, most, spread)]
         if clock in tables["port"]:
@@ -172,13 +176,14 @@ with open(os.path.join(arguments.out, "summary.txt"), "w") as summary:
                   f"and most are their offsets ahead of their registers' mean, and outside counts those late or "
                   f"outside the window of {window_min:g} to {window_max:g} ps. A late macro clock fails at every "
                   f"corner, and one outside the window fails at {' and '.join(WINDOW_CORNERS)}.\n\n")
-    summary.write("\n".join(table) + "\n")
+    summary.write("\n".join(table) + "\n\n")
+    summary.write("\n".join(clocked) + "\n")
     for line in problems + violations:
         summary.write(f"\n{line}")
     summary.write("\n")
 
 print(f"clock_report on {arguments.database} with {arguments.spef}")
-for line in table:
+for line in table + clocked:
     print(f"  {line}")
 for line in problems + violations:
     print(f"  {line}")

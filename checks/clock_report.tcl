@@ -14,12 +14,6 @@ set ::clock_tree_built 1
 source flow/read_constraints.tcl
 read_constraints $::env(CLOCK_SDC)
 
-# The shift SDC holds scan_en at 1, and the timer then passes no clock edge through a clock gate
-# whose SE is constant. Clock arrivals do not depend on scan_en, so it is freed again here.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
-
 source flow/clock_arrivals.tcl
 
 set report [open $::env(CLOCK_REPORT) w]
@@ -92,6 +86,20 @@ foreach clock [all_clocks] {
     lappend errors "[llength $unclocked] registers of $name have no clock arrival in this mode,\
       [lindex [lsort $unclocked] 0] among them"
   }
+}
+
+# registers and macros that a clock reaches in this mode, out of all in the block
+set clocked 0
+set registers [all_registers -clock_pins -edge_triggered]
+foreach pin $registers {
+  if {![catch {arrival $pin}]} {
+    incr clocked
+  }
+}
+puts $report "\nclocked registers and macros: $clocked of [llength $registers]"
+if {$clocked != [llength $registers]} {
+  lappend errors "[expr {[llength $registers] - $clocked}] of [llength $registers] registers and macros have no clock\
+    arrival in this mode"
 }
 
 # insertion delay

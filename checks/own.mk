@@ -178,6 +178,8 @@ endef
 # The damaged parasitics put one port register of clk far behind its clock's mean, and one
 # session at the fast corner, where delays are least, must find it. The damaged constraints must
 # then fail the macro clock window on both pins, at the leads that the damage gave them.
+# Held at the port, scan_en stops every clock at its gate in shift mode, and the report must
+# find the registers left without a clock.
 report-clocks-fault: export MACRO_WINDOW_DAMAGE = $(value macro_window_damage)
 report-clocks-fault:
 	@mkdir -p $(FAULT_DIR)
@@ -199,3 +201,11 @@ report-clocks-fault:
 	  if [ $$status -ne 1 ] || [ "$$verdict" != "FAIL clock_report" ] || [ $$caught -ne 2 ]; then \
 	    echo "macro_window fault: not caught ($$verdict, exit $$status, $$caught of 2 pins), see $(FAULT_DIR)/macro_window.log"; \
 	    exit 1; fi
+	@mkdir -p $(FAULT_DIR)/unclocked
+	@{ cat constraints/shift.sdc; echo '# deliberate test fault, scan_en held at the port'; \
+	  echo 'set_case_analysis 1 [get_ports scan_en]'; } > $(FAULT_DIR)/unclocked/shift.sdc
+	@$(PYTHON) checks/clock_report.py $(CLOCK_DB) --spef $(CLOCK_SPEF) --constraints $(FAULT_DIR)/unclocked \
+	  --modes shift --corners FF --out $(FAULT_DIR)/unclocked > $(FAULT_DIR)/unclocked.log 2>&1; status=$$?; \
+	  line=$$(grep -m 1 'registers and macros have no clock arrival' $(FAULT_DIR)/unclocked.log); \
+	  if [ $$status -ne 0 ] && [ -n "$$line" ]; then echo "unclocked fault: $${line#  }"; \
+	  else echo "unclocked fault: not caught (exit $$status), see $(FAULT_DIR)/unclocked.log"; exit 1; fi

@@ -11,8 +11,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# Shift mode holds scan_en high, which turns every scan flop to its SI input, opens every clock gate and holds the synchronized resets inactive.
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode holds scan_en high where it selects the scan input of every scan flop. The port itself stays free, because the timer passes no clock edge through a clock gate whose SE is held at 1, and a constant port would leave every gated register and macro unclocked.
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+
+# scan_en high holds both synchronized resets inactive whatever their synchronizers hold, so each second stage is held released here, with QN low.
+set_case_analysis 0 [get_pins {{u_core_reset_sync.second_q$_DFF_PN0_/QN} {u_host_reset_sync.second_q$_DFF_PN0_/QN}}]
 
 # port drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -35,8 +39,8 @@ source /opt/signoff/sdc.tcl
 set core_reference [at_mean_arrival clk]
 set host_reference [at_mean_arrival host_clk]
 
-# descriptor interface and chains 0 to 14 on clk
-set core_inputs [get_ports {desc_valid desc_data[*]}]
+# descriptor interface, scan_en and chains 0 to 14 on clk
+set core_inputs [get_ports {desc_valid desc_data[*] scan_en}]
 set core_outputs [get_ports desc_ready]
 for {set chain 0} {$chain < 15} {incr chain} {
     lappend core_inputs [get_ports "scan_in\[$chain\]"]

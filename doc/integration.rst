@@ -435,9 +435,14 @@ with ``scan_en`` held high, so a load of the longest chain takes 365 cycles,
 3.65 us. ``make check-scan-shift`` shifted all 16 chains on the final
 netlists of runs 50 and 61.
 
-``scan_en`` is held low in functional operation, and neither mode times it.
-While it is high it forces every clock gate open, the macro clock gates
-included, and holds the synchronized resets inactive. The macros' enable and
+``scan_en`` is held low in functional operation. While it is high it forces
+every clock gate open, the macro clock gates included, and holds the
+synchronized resets inactive. The shift constraints hold it high at the scan
+enable of every scan flop and hold both reset synchronizers released, but
+leave the port free and give it the scan inputs' budget on ``clk``, since the
+timer passes no clock edge through a clock gate whose test enable is held at
+1. Every register and macro is then clocked in shift, and the port is timed
+into the clock gates' test enables. The macros' enable and
 write pins follow the shifting flops, so a shift may change the macros' contents
 and the trie must be loaded again after a scan test (specification "Clock
 gating").
