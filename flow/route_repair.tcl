@@ -282,6 +282,7 @@ set stream [open $::env(PLATFORM_DIR)/setRC.tcl]
 regexp {set_wire_rc -clock\s[^\n]*-capacitance\s+(\S+)} [read $stream] -> clock_wire_cap
 close $stream
 set dbu [$block getDbUnitsPerMicron]
+set estimated_nets {}
 foreach net [$block getNets] {
   if {![string match macro_clock_* [$net getName]] || [$net getWire] ne "NULL"} continue
   set xs {}
@@ -294,6 +295,7 @@ foreach net [$block getNets] {
   set length [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
     + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
   set_load [expr {$clock_wire_cap * $length}] [get_nets [$net getName]]
+  lappend estimated_nets [$net getName]
 }
 puts [clock_summary]
 
@@ -319,6 +321,42 @@ global_connect
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $::env(ROUTE_DRC) -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 set violations [drt::detailed_route_num_drvs]
+set_thread_count $::env(THREADS)
+
+# The hold repair above saw the new chains' own wires only by estimate, and not what their routed
+# wires add to the tap nets above them (run 78: a scan link under such a net went from +10.2 to
+# -11.8 ps over the reroute). Where the extracted reroute leaves hold under the margin, hold
+# repair runs again and the block is routed once more.
+foreach name $estimated_nets {
+  set_load 0 [get_nets $name]
+}
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(REPAIR_SPEF)
+read_spef -corner slow $::env(REPAIR_SPEF)
+read_spef -corner fast $::env(REPAIR_SPEF)
+set hold_rerouted [worst_slack -min]
+set second_hold_buffers 0
+puts [format "hold after the reroute %.1f ps" $hold_rerouted]
+if {$hold_rerouted < $::env(REPAIR_HOLD_MARGIN)} {
+  set cells_before_hold [llength [[ord::get_db_block] getInsts]]
+  set tree_flavours [clock_tree_flavours]
+  repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN)
+  puts "clock tree flavours restored after the second hold repair [restore_clock_tree_flavours $tree_flavours]"
+  set second_hold_buffers [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before_hold}]
+  incr hold_buffers $second_hold_buffers
+  detailed_placement
+  set hold_after [worst_slack -min]
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -congestion_iterations 100 -congestion_report_file $::env(CONGESTION_REPORT)
+  global_connect
+  set_thread_count $::env(ROUTE_THREADS)
+  detailed_route -output_drc $::env(ROUTE_DRC) -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+}
 check_placement -verbose
 write_db $::env(REPAIR_DB)
 
@@ -328,6 +366,8 @@ puts $report [format "hold_wns_ps_before %.1f" $hold_before]
 puts $report [format "setup_wns_ps_repaired %.1f" $setup_after]
 puts $report [format "hold_wns_ps_repaired %.1f" $hold_after]
 puts $report "hold_buffers $hold_buffers"
+puts $report [format "hold_wns_ps_rerouted %.1f" $hold_rerouted]
+puts $report "second_hold_buffers $second_hold_buffers"
 puts $report "clock_slew_buffers $clock_slew_buffers"
 puts $report "port_register_moves $port_register_moves"
 puts $report "useful_skew_moves $skew_moves"
