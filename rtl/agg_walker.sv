@@ -141,11 +141,16 @@ module agg_walker
   // a written start reaches the walker two edges after that. The status read
   // therefore shows a start still in drain_start or start_seen as a running
   // drain with the epoch that it will flip to, unless the start will be held
-  // behind a running drain. overrun_next marks a start in drain_start that the
-  // next edge holds as an overrun, so that the count read can include it.
+  // behind a running drain. A start in drain_start is held when another start
+  // is in start_seen, or when a drain runs on past this cycle's marker.
+  // overrun_next marks such a start, so that the count read can include it.
+  logic start_will_hold;
+
+  assign start_will_hold = start_seen | (running & ~(marker_event & ~start_held));
   assign status_busy = drain_busy | drain_start;
-  assign status_epoch = epoch ^ ((start_pending & (state == WALK_IDLE)) | ((start_seen | drain_start) & ~running));
-  assign overrun_next = drain_start & (start_seen | (running & ~(marker_event & ~start_held)));
+  assign status_epoch = epoch ^ ((start_pending & (state == WALK_IDLE)) | (start_seen & ~running)
+                                 | (drain_start & ~start_will_hold));
+  assign overrun_next = drain_start & start_will_hold;
 
   // walker sequence
   // The next state is formed once and loaded into the state register and two
