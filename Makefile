@@ -164,6 +164,8 @@ clean_flow:
 include tb/bench.mk
 include model/model.mk
 include tests/mutants/mutants.mk
+include tests/formal/formal.mk
+include tests/units.mk
 include flow/backend.mk
 include flow/views.mk
 include checks/checks.mk
