@@ -10,7 +10,8 @@ Release 1.2 added cases 27 to 31, the reading of the gate merge added case
 Release 1.3, a metal-only register change, added cases E1 to E5, and the
 reading of the plan for Release 2.0, a new base with a fast grade, added cases
 G1 to G5. Rows F1 to F7 are the RTL changes that the fast grade's timing study
-asked for. Each row gives
+asked for, and rows R1 to R3 the register read, timer and shift constraint
+faults found in Release 2.0's RTL and constraints. Each row gives
 the failing case, its severity, the fix now in the specification or, for cases
 27 to 31, in the layout plan, and the bench run or flow run that covers it.
 Bench runs are named by their plusargs. Where a row names the release run, it
@@ -532,6 +533,38 @@ timing study of Release 1.2's layout at 833 ps is run 64.
        the gate opens in reset loads the port, which no one reads.
      - ``make timing-study`` on run 65: no class e endpoint under +60 ps, and
        hold +13.0 ps at FF into the entries after the port hold pass.
+   * - R1
+     - A ``status`` read in the two slots behind the write that starts a
+       drain shows no drain and then the old epoch, since the start reaches
+       the walker two edges after the write and the epoch flips later still.
+       A loop that starts a drain and polls bit 0 leaves at once.
+     - serious
+     - ``status`` bits 0 and 1 count a start in ``drain_start`` or
+       ``start_seen`` as a running drain with its flip, unless the walker will
+       hold it behind a running drain, and the ``drain_overrun_count`` read
+       adds the overruns on their way.
+     - ``test=drain_race`` (``status_behind_start``), ``make
+       check-register-reads`` and ``make check-register-units``. Mutants
+       ``status_busy_late`` to ``overrun_next_at_marker`` caught.
+   * - R2
+     - The interval timer starts a drain in the cycle that a written start
+       spends in ``drain_start``, which is then held and counted as an
+       overrun, or right behind a marker from the count of before the drain.
+     - serious
+     - The timer stops while ``drain_start`` is high and in the cycle that
+       clears its count at a marker.
+     - ``make check-register-reads`` and ``make check-register-units``.
+       Mutants ``timer_behind_start`` and ``timer_at_marker`` caught.
+   * - R3
+     - The shift constraints hold ``scan_en`` at 1 on the port, which holds
+       every clock gate's test enable at 1. The timer then passes no clock
+       edge through the gates, and only the ungated registers and the ports
+       are timed in shift.
+     - serious
+     - The shift constraints hold the scan enable of each scan flop at 1 and
+       both reset synchronizers released, and leave the port free.
+     - signoff's shift mode in both grades, and ``make report-clocks``, which
+       fails where a mode leaves a register or macro without a clock.
 
 The reading of the layout plan also asked, as minor points, that spare groups
 stand only where the rows can hold them, that the macro clock window be held at
