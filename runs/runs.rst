@@ -1007,3 +1007,51 @@ the placed standard cells without taps and filler.
      - 0 (router)
      - 31,747
      - The fast grade on a new base
+   * - 82
+     - e0150ea
+     - stopped during placement, the RTL changed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - Register reads behind a drain start, and the shift mode's clocks
+   * - 83
+     - cbf7a4f
+     - stopped during placement, the RTL changed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - Register reads behind a drain start, and the shift mode's clocks
+   * - 84
+     - ce72acc
+     - stopped during detailed route, the RTL changed
+     - +4.3 (global route)
+     - 0.0
+     - +14.8 (global route)
+     - 375.6
+     - 798 at the tree stage
+     - 0
+     - not run
+     - 28,835
+     - Register reads behind a drain start, and the shift mode's clocks
+   * - 85
+     - fe69fa7
+     - detailed route, still running
+     - +22.2 (global route)
+     - 0.0
+     - +13.7 (global route)
+     - 334.1
+     - 454 at the tree stage
+     - 0
+     - not run
+     - 28,697
+     - Register reads behind a drain start, and the shift mode's clocks
