@@ -82,7 +82,7 @@ def read_report(mode, corner):
         return None, ["no report written"]
     with open(report) as report_file:
         lines = report_file.read().splitlines()
-    tables = {"insertion": {}, "port": {}, "macro": {}, "clocked": ""}
+    tables = {"insertion": {}, "port": {}, "macro": {}, "clocked": "", "tied": ""}
     problems = [line[len("error: "):] for line in lines if line.startswith("error: ")]
     if lines[-1:] != ["end of report"]:
         problems.append("the report is cut short")
@@ -96,6 +96,8 @@ def read_report(mode, corner):
             section = "macro"
         elif line.startswith("clocked registers and macros: "):
             tables["clocked"] = line.split(": ", 1)[1]
+        elif line.startswith("spare flops with a tied clock: "):
+            tables["tied"] = line.split(": ", 1)[1]
         elif not line.strip():
             section = None
         elif section and not line.startswith(("clock ", "pin ")):
@@ -132,7 +134,8 @@ for mode, corner in sessions:
     problems += [f"{mode} {corner}: {problem}" for problem in found]
     if tables is None:
         continue
-    clocked.append(f"{mode} {corner}: {tables['clocked']} registers and macros clocked")
+    clocked.append(f"{mode} {corner}: {tables['clocked']} registers and macros clocked, "
+                   f"{tables['tied']} spare flops with a tied clock")
     for clock, (registers, least, mean, most, spread) in tables["insertion"].items():
         row = [mode, corner, clock, str(registers)] + [f"{value:.1f}" for value in (least, mean, most, spread)]
         if clock in tables["port"]:

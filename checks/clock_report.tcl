@@ -88,15 +88,40 @@ foreach clock [all_clocks] {
   }
 }
 
+# Spare flops stand off the chains with their clock pin on a tie cell, so they are counted apart
+# from the registers that a clock must reach.
+proc is_tied_spare {pin} {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {![regexp {^spare_[0-9]+_flop$} [$inst getName]] || $net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # registers and macros that a clock reaches in this mode, out of all in the block
 set clocked 0
-set registers [all_registers -clock_pins -edge_triggered]
+set tied 0
+set registers {}
+foreach pin [all_registers -clock_pins -edge_triggered] {
+  if {[is_tied_spare $pin]} {
+    incr tied
+  } else {
+    lappend registers $pin
+  }
+}
 foreach pin $registers {
   if {![catch {arrival $pin}]} {
     incr clocked
   }
 }
 puts $report "\nclocked registers and macros: $clocked of [llength $registers]"
+puts $report "spare flops with a tied clock: $tied"
 if {$clocked != [llength $registers]} {
   lappend errors "[expr {[llength $registers] - $clocked}] of [llength $registers] registers and macros have no clock\
     arrival in this mode"
