@@ -6,7 +6,7 @@ one layout. A ``status`` read that left the input buffer in the two slots after
 the write that started a drain showed no drain and then the old epoch, and the
 shift constraints left every register behind a clock gate without a clock.
 This record covers the RTL changes and their tests, the shift constraints,
-route repair's second hold pass, and runs 82 to 85. Runs 82 and 83 were clean
+route repair's second hold pass, and runs 82 to 86. Runs 82 and 83 were clean
 runs of earlier commits of this work, stopped during placement when the RTL
 changed again, and run 84, a clean run of ce72acc, was stopped during detailed
 routing for the same reason.
@@ -113,13 +113,18 @@ Run 85
 Run 85 is a clean ``make signoff`` of fe69fa7, which holds every change above.
 Its first make was stopped by mistake during global route, and a second make
 in the same folder went on from the tree stage's database, whose content
-stamps were unchanged.
+stamps were unchanged. That make was ended by the kernel's out-of-memory
+killer during route repair's second detailed route, while run 86's detailed
+route ran beside it (each took about 19 GB of the machine's 47 GB). A third
+make went on from the routed database.
 
-The stages that have finished read as below, on the flow constraints at SS for
-setup and FF for hold, against run 78's same stages. Synthesis gave 27,277
-cells (run 78: 27,506) and placement 28,697 standard cells before the tree.
-The stage databases are ``5_place.odb`` 6d5a61ee, ``6_1_cts.odb`` c5f411dd
-and ``6_2_groute.odb`` 94b6871d.
+The stages read as below, on the flow constraints at SS for setup and FF for
+hold. The stage reports' spread counts the macro clock pins, which lead their
+registers by design, so it is not the budget's figure. The clock report,
+which leaves the macros out, is the budget's reading. Synthesis gave 27,277
+cells and placement 28,697 standard cells before the tree. The stage databases
+are ``5_place.odb`` 6d5a61ee, ``6_1_cts.odb`` c5f411dd, ``6_2_groute.odb``
+94b6871d and ``6_3_route.odb`` e9b077f1.
 
 .. list-table::
    :header-rows: 1
@@ -128,7 +133,7 @@ and ``6_2_groute.odb`` 94b6871d.
      - Setup WNS (ps)
      - Hold WNS (ps)
      - Insertion of ``clk``, late, mean (ps)
-     - Spread of ``clk``, late (ps)
+     - Spread of ``clk`` with the macro pins, late (ps)
    * - Placement
      - -2.5
      - -6.2 (no tree)
@@ -145,28 +150,105 @@ and ``6_2_groute.odb`` 94b6871d.
      - 348.3
      - 110.7
 
-Detailed routing took over an hour on eight threads and was still in its
-optimization iterations when this record was written (851 violations after
-the second). Route repair,
-the timing ECO, the GDS and the sign-off of both grades have not run, so run
-85 gives no sign-off figure yet, and the shift mode's new constraints have
-been read only on run 84's placed database.
+Detailed routing took 1 h 36 min on eight threads and left no violation.
+Route repair hung ten macro clock chains again, added 10 hold buffers and
+routed the block anew, and the extracted reroute read::
 
-Run 86 was set up as a trial on run 85's routed database with route repair as
-it stood before 4ee8f22, to show whether the second hold pass is needed. It
-waits on run 85's detailed route.
+  hold after the reroute 0.2 ps
+
+which is under ``REPAIR_HOLD_MARGIN``, so the second hold pass ran.
+
+Run 86
+------
+
+Run 86 is route repair as it stood before 4ee8f22, without the second hold
+pass, on run 85's routed database, followed by the rest of ``make signoff`` in
+the same way. It shows what the second pass is for. Its first hold repair and
+reroute are the same as run 85's. Sign-off passed in both grades::
+
+  SIGNOFF PASS reedling_tma: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS reedling_tma-fast: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Run 85 read +0.2 ps of hold on its extracted reroute. Run 86's timing ECO,
+which reads the constraints after the parasitics as sign-off does, began at
++3.1 ps, and its hold passes by flavour brought hold to +8.0 ps in sign-off,
+at ``scan_in[1]`` into ``trie_sram_write_data[1076]``'s scan input. Run 78's
+reroute had left -11.8 ps, which the same passes brought only to -4.0 ps. The
+second pass stays in the flow, since what the ECO can recover depends on how
+far the reroute falls.
+
+The shift mode now clocks every register. The clock report read 5,921 of
+5,921 registers and macros clocked in func and shift at every corner, with
+the 25 spare flops on their tie cells counted apart. With ``scan_en`` held at
+the port, as before, 5,832 of them had no clock in shift at FF, so the old
+constraints timed 89 registers in shift. The first reading of the clock
+report failed, since it counted the spare flops as registers without a clock,
+and a037ae7 counts them apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 78
+     - Run 86
+   * - Setup at SS, standard and fast grade (ps)
+     - +99.2, +25.5
+     - +88.9, +15.2
+   * - Hold at FF, func and shift (ps)
+     - -4.0
+     - +8.0
+   * - Shift setup at SS (ps), registers clocked in shift
+     - +636.1, the ungated registers only
+     - +631.4, 5,921 of 5,921
+   * - Clock insertion and spread at SS (ps)
+     - 328.6, 38.8
+     - 298.9, 47.0
+   * - Macro clock pins inside the window
+     - 12 of 14
+     - 12 of 14
+   * - Worst slew at SS (ps)
+     - 282.5
+     - 301.6
+   * - Quarter load, standard and fast grade
+     - 37.8%, 37.6%
+     - 38.3%, 38.1%
+   * - Hold buffers
+     - 1,553
+     - 832
+   * - Standard cells, final
+     - 31,760
+     - 31,051
+
+The spread of ``clk`` before the ECO was 65.3 ps on run 85's routed database
+(flow extraction), with four registers on the slew copy
+``clock_slew_buffer_1`` 17 to 20 ps after the rest. They lie 67 um apart, and
+the copy at their centroid is fed over the long leaf wire that it was made
+to relieve. The ECO's spread narrowing changed 28 clock cells and left 47.1
+ps.
+
+Table ways 1 and 2 led their registers by 18.7 ps at FF, 1.3 ps short of the
+window, and by 38.2 and 35.9 ps at SS. All four ways share the same 436
+registers, and way 0 stands at 39.7 ps at SS and 20.1 ps at FF, so a move of
+the registers takes one pin or the other out. Every flavour of way 2's chain
+(a BUFx12f and its ICGx3, both RVT) was read on the ECO's database: each step
+moves the pin about 10 ps at SS and 3.3 ps at FF, and the nearest other
+combination reads 45.6 ps at SS and 22.0 ps at FF. The window holds such a
+chain only where its SS and FF leads differ by less than 20 ps and fall
+between the steps, so the miss stands.
 
 What failed or went unchecked
 -----------------------------
 
-- The tree stage leaves four to six registers of the ungated register tree
-  about 40 ps after the rest. ``repair_clock_pin_slew`` moves pins at the far
-  end of a long leaf wire onto a copy of their leaf buffer, placed among them
-  and fed over that long wire, and every cell above them is already SLVT, so
-  the spread narrowing cannot move them. The spread of ``clk`` at the end of
-  the tree stage read 109.6 ps in run 85 and 90.2 ps in run 84, against
-  the 50 ps bound. This was found from the stage reports and one measurement
-  of run 85's tree database and is not fixed.
+- Table ways 1 and 2 lead their registers by 18.7 ps at FF in run 86, against
+  the window of 20 to 40 ps.
+- Quarter-load power is 38.3% of full load in the standard grade and 38.1% in
+  the fast grade in run 86, over the plan's 38% and within the requirements'
+  40%.
+- The spread of 109.6 ps that this record first gave for run 85's tree stage
+  counted the macro pins and was read as a miss of the 50 ps budget. The
+  budget's reading of run 86 is 47.0 ps.
+- The slew copy above four ungated registers stays in the flow. The ECO
+  brought the spread within the budget, with 3.0 ps to spare.
 - The proof leaves out reads in a marker's own cycle where a start is held
   behind that drain, a reset asserted again after start-up, and scan mode.
 - Runs 82 to 84 were stopped before sign-off and give no layout figures.

@@ -1055,3 +1055,15 @@ the placed standard cells without taps and filler.
      - not run
      - 28,697
      - Register reads behind a drain start, and the shift mode's clocks
+   * - 86
+     - fe69fa7 with route repair as before 4ee8f22, on run 85's routed database
+     - GDS, both sign-offs (SIGNOFF PASS), own checks (clock report FAIL on two macro windows), reports, views
+     - +15.2 fast, +88.9 standard (signoff, func)
+     - 0.0
+     - +8.0 (signoff)
+     - as run 85; clock report 298.9 mean, 47.0 spread
+     - 454 at the tree stage, 368 at global route, 10 at route repair
+     - as run 85
+     - 0 (signoff DRC and routing)
+     - 31,051
+     - Register reads behind a drain start, and the shift mode's clocks
