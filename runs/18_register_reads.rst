@@ -121,8 +121,8 @@ make went on from the routed database.
 The stages read as below, on the flow constraints at SS for setup and FF for
 hold. The stage reports' spread counts the macro clock pins, which lead their
 registers by design, so it is not the budget's figure. The clock report,
-which leaves the macros out, is the budget's reading. Synthesis gave 27,277
-cells and placement 28,697 standard cells before the tree. The stage databases
+which leaves the macros out, is the budget's reading. Synthesis gave 27,263
+standard cells and placement 28,697 standard cells before the tree. The stage databases
 are ``5_place.odb`` 6d5a61ee, ``6_1_cts.odb`` c5f411dd, ``6_2_groute.odb``
 94b6871d and ``6_3_route.odb`` e9b077f1.
 
