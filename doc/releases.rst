@@ -18,9 +18,10 @@ SIGNOFF PASS for each release with the lock and the record compared, on
 ``signoff/reedling_tma_eco.toml`` for Release 1.3.
 
 Each release is rebuilt from its own commit, with ``make signoff`` on a clean
-clone and an empty ``build/``. Release 1.3 is rebuilt only from b347e10, since
-its patch files and its configuration ``reedling_tma-eco`` are not on main
-after it. Release 2.0 takes its register change into the RTL.
+clone and an empty ``build/``. Release 2.0 takes Release 1.3's register change
+into the RTL. Release 1.3's patch files and its configuration
+``reedling_tma-eco`` stay in ``eco/`` on main, outside its build and CI, and
+run at b347e10, where the configuration stands in ``signoff/``.
 
 .. list-table::
    :header-rows: 1
