@@ -21,8 +21,9 @@ which Release 1.3 is made. Rows G1 to G5 and F1 to F7 name run 65, the
 first layout of the retimed RTL at 833 ps, and run 69, the clean run of the
 retimed RTL, which missed the clock tree's spread. Run 78, the clean run of
 main's RTL and flow with the later tree, met the tree's budget and missed hold
-at one scan input by 4.0 ps. Run 86, the first layout with rows R1 to R3,
-passed sign-off in both grades. No row is yet covered by a release run. The
+at one scan input by 4.0 ps. Run 85, the clean run of main's layout inputs
+with rows R1 to R3, passed sign-off in both grades. No row is yet covered by
+a release run. The
 timing study of Release 1.2's layout at 833 ps is run 64.
 
 .. list-table::
@@ -565,7 +566,7 @@ timing study of Release 1.2's layout at 833 ps is run 64.
      - The shift constraints hold the scan enable of each scan flop at 1 and
        both reset synchronizers released, and leave the port free.
      - signoff's shift mode in both grades, and ``make report-clocks``, which
-       fails where a mode leaves a register or macro without a clock. Run 86
+       fails where a mode leaves a register or macro without a clock. Run 85
        clocks 5,921 of 5,921 registers and macros in shift.
 
 The reading of the layout plan also asked, as minor points, that spare groups

@@ -122,8 +122,7 @@ The stages read as below, on the flow constraints at SS for setup and FF for
 hold. The stage reports' spread counts the macro clock pins, which lead their
 registers by design, so it is not the budget's figure. The clock report,
 which leaves the macros out, is the budget's reading. Synthesis gave 27,263
-standard cells and placement 28,697 standard cells before the tree. The stage databases
-are ``5_place.odb`` 6d5a61ee, ``6_1_cts.odb`` c5f411dd, ``6_2_groute.odb``
+standard cells and placement 28,697 before the tree. The stage databases are ``5_place.odb`` 6d5a61ee, ``6_1_cts.odb`` c5f411dd, ``6_2_groute.odb``
 94b6871d and ``6_3_route.odb`` e9b077f1.
 
 .. list-table::
@@ -156,34 +155,46 @@ routed the block anew, and the extracted reroute read::
 
   hold after the reroute 0.2 ps
 
-which is under ``REPAIR_HOLD_MARGIN``, so the second hold pass ran.
+which is under ``REPAIR_HOLD_MARGIN``, so the second hold pass added 50 hold
+buffers and routed the block once more, again without violations. Route repair
+took 3 h 22 min in the third make, about half of it in each routing. Sign-off passed in both
+grades::
+
+  SIGNOFF PASS reedling_tma: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS reedling_tma-fast: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Hold at FF is +10.0 ps in func and in shift, at
+``trie_sram_write_data[135]`` into trie level 7's write data. Every own check
+passed but the clock report. At fe69fa7 it counted the 25 spare flops, whose
+clock pin is on a tie cell, as registers without a clock and stopped, and
+a037ae7 counts them apart. Run at a037ae7 on run 85's final database, it reads
+5,921 of 5,921 registers and macros clocked in func and in shift at every
+corner, and fails on two macro clock windows::
+
+  func FF clk: macro clock u_table.way[1].u_sram.u_macro/clk leads its registers by 19.5 ps, outside the window of 20 to 40 ps
+  func FF clk: macro clock u_table.way[2].u_sram.u_macro/clk leads its registers by 18.8 ps, outside the window of 20 to 40 ps
+
+With ``scan_en`` held at the port, as the old shift constraints held it,
+5,832 of the 5,921 have no clock in shift at FF (``make report-clocks-fault``
+on run 86's database), so the old constraints timed 89 registers in shift.
+The final database is ``6_final.odb`` dc4461f3, route repair's
+``6_4_repair.odb`` 3e88c874 and the final DEF db510cf9.
 
 Run 86
 ------
 
 Run 86 is route repair as it stood before 4ee8f22, without the second hold
-pass, on run 85's routed database, followed by the rest of ``make signoff`` in
-the same way. It shows what the second pass is for. Its first hold repair and
-reroute are the same as run 85's. Sign-off passed in both grades::
-
-  SIGNOFF PASS reedling_tma: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
-  SIGNOFF PASS reedling_tma-fast: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
-
-Run 85 read +0.2 ps of hold on its extracted reroute. Run 86's timing ECO,
-which reads the constraints after the parasitics as sign-off does, began at
-+3.1 ps, and its hold passes by flavour brought hold to +8.0 ps in sign-off,
-at ``scan_in[1]`` into ``trie_sram_write_data[1076]``'s scan input. Run 78's
+pass, on run 85's routed database, followed by the rest of ``make signoff``.
+It ran beside run 85 to show what the second pass is for. Its first hold
+repair is the same as run 85's, and it passed sign-off in both grades with
+hold at +8.0 ps at FF, at ``scan_in[1]`` into ``trie_sram_write_data[1076]``'s
+scan input. Run 86's timing ECO, which reads the constraints after the
+parasitics as sign-off does, began at +3.1 ps on the reroute that run 85 read
+at +0.2 ps, and its hold passes by flavour brought it to +8.0 ps. Run 78's
 reroute had left -11.8 ps, which the same passes brought only to -4.0 ps. The
 second pass stays in the flow, since what the ECO can recover depends on how
-far the reroute falls.
-
-The shift mode now clocks every register. The clock report read 5,921 of
-5,921 registers and macros clocked in func and shift at every corner, with
-the 25 spare flops on their tie cells counted apart. With ``scan_en`` held at
-the port, as before, 5,832 of them had no clock in shift at FF, so the old
-constraints timed 89 registers in shift. The first reading of the clock
-report failed, since it counted the spare flops as registers without a clock,
-and a037ae7 counts them apart.
+far the reroute falls, and in run 85 it gave 2.0 ps more hold for 50 buffers
+and 1 h 40 min of routing.
 
 .. list-table::
    :header-rows: 1
@@ -191,46 +202,57 @@ and a037ae7 counts them apart.
    * - Figure
      - Run 78
      - Run 86
+     - Run 85
    * - Setup at SS, standard and fast grade (ps)
      - +99.2, +25.5
      - +88.9, +15.2
+     - +89.2, +15.5
    * - Hold at FF, func and shift (ps)
      - -4.0
      - +8.0
+     - +10.0
    * - Shift setup at SS (ps), registers clocked in shift
      - +636.1, the ungated registers only
      - +631.4, 5,921 of 5,921
+     - +631.2, 5,921 of 5,921
    * - Clock insertion and spread at SS (ps)
      - 328.6, 38.8
      - 298.9, 47.0
+     - 300.2, 46.7
    * - Macro clock pins inside the window
+     - 12 of 14
      - 12 of 14
      - 12 of 14
    * - Worst slew at SS (ps)
      - 282.5
      - 301.6
+     - 295.2
    * - Quarter load, standard and fast grade
      - 37.8%, 37.6%
+     - 38.3%, 38.1%
      - 38.3%, 38.1%
    * - Hold buffers
      - 1,553
      - 832
+     - 882
    * - Standard cells, final
      - 31,760
      - 31,051
+     - 31,101
 
-The spread of ``clk`` before the ECO was 65.3 ps on run 85's routed database
-(flow extraction), with four registers on the slew copy
-``clock_slew_buffer_1`` 17 to 20 ps after the rest. They lie 67 um apart, and
-the copy at their centroid is fed over the long leaf wire that it was made
-to relieve. The ECO's spread narrowing changed 28 clock cells and left 47.1
-ps.
+The spread of ``clk`` was 65.3 ps on run 85's detailed route database (flow
+extraction), with four registers on the slew copy ``clock_slew_buffer_1`` 17
+to 20 ps after the rest. They lie 67 um apart, and the copy at their centroid
+is fed over the long leaf wire that it was made to relieve. The ECO's spread
+narrowing changed 15 clock cells in run 85 and 28 in run 86 and left 47.0 and
+47.1 ps on its own reading.
 
-Table ways 1 and 2 led their registers by 18.7 ps at FF, 1.3 ps short of the
-window, and by 38.2 and 35.9 ps at SS. All four ways share the same 436
-registers, and way 0 stands at 39.7 ps at SS and 20.1 ps at FF, so a move of
-the registers takes one pin or the other out. Every flavour of way 2's chain
-(a BUFx12f and its ICGx3, both RVT) was read on the ECO's database: each step
+In run 86, table ways 1 and 2 led their registers by 18.7 ps at FF, 1.3 ps
+short of the window, and by 38.2 and 35.9 ps at SS (run 85: 19.5 and 18.8 ps
+at FF, 39.1 and 36.2 ps at SS). All four ways share the same 436 registers,
+and way 0 stands at 39.7 ps at SS and 20.1 ps at FF, so a move of the
+registers takes one pin or the other out. Every flavour of way 2's chain (a
+BUFx12f and its ICGx3, both RVT) was read on run 86's ECO database: each step
 moves the pin about 10 ps at SS and 3.3 ps at FF, and the nearest other
 combination reads 45.6 ps at SS and 22.0 ps at FF. The window holds such a
 chain only where its SS and FF leads differ by less than 20 ps and fall
@@ -239,16 +261,19 @@ between the steps, so the miss stands.
 What failed or went unchecked
 -----------------------------
 
-- Table ways 1 and 2 lead their registers by 18.7 ps at FF in run 86, against
-  the window of 20 to 40 ps.
+- Table ways 1 and 2 lead their registers by 19.5 and 18.8 ps at FF in run
+  85, against the window of 20 to 40 ps.
 - Quarter-load power is 38.3% of full load in the standard grade and 38.1% in
-  the fast grade in run 86, over the plan's 38% and within the requirements'
+  the fast grade in run 85, over the plan's 38% and within the requirements'
   40%.
+- ``make signoff`` of run 85 at fe69fa7 failed at the clock report, which
+  counted the spare flops as unclocked. Every other part of the make ran, and
+  the report was run again at a037ae7 on the same database.
 - The spread of 109.6 ps that this record first gave for run 85's tree stage
   counted the macro pins and was read as a miss of the 50 ps budget. The
-  budget's reading of run 86 is 47.0 ps.
+  budget's reading of run 85's final layout is 46.7 ps.
 - The slew copy above four ungated registers stays in the flow. The ECO
-  brought the spread within the budget, with 3.0 ps to spare.
+  brings the spread within the budget, with 3.3 ps to spare.
 - The proof leaves out reads in a marker's own cycle where a start is held
   behind that drain, a reset asserted again after start-up, and scan mode.
 - Runs 82 to 84 were stopped before sign-off and give no layout figures.

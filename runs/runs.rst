@@ -1044,16 +1044,16 @@ the placed standard cells without taps and filler.
      - 28,835
      - Register reads behind a drain start, and the shift mode's clocks
    * - 85
-     - fe69fa7
-     - detailed route, still running
-     - +22.2 (global route)
+     - fe69fa7, clean clone
+     - GDS, both sign-offs (SIGNOFF PASS), own checks (clock report FAIL on two macro windows at a037ae7), reports, views
+     - +15.5 fast, +89.2 standard (signoff, func)
      - 0.0
-     - +13.7 (global route)
-     - 334.1
-     - 454 at the tree stage
+     - +10.0 (signoff)
+     - 334.1; clock report 300.2 mean, 46.7 spread
+     - 454 at the tree stage, 368 at global route, 60 at route repair
      - 0
-     - not run
-     - 28,697
+     - 0 (signoff DRC and routing)
+     - 31,101
      - Register reads behind a drain start, and the shift mode's clocks
    * - 86
      - fe69fa7 with route repair as before 4ee8f22, on run 85's routed database
